@@ -1,0 +1,5 @@
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
