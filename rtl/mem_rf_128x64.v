@@ -1,0 +1,67 @@
+module mem_rf_128x64 (
+  input clk,
+  input ren,
+  input [6:0] raddr,
+  output [63:0] rdata,
+  input wen,
+  input [6:0] waddr,
+  input [63:0] wdata,
+  input [63:0] wmask,
+  input bist_en,
+  input bist_ce,
+  input bist_we,
+  input [10:0] bist_addr,
+  input bist_data,
+  input bist_check,
+  input bist_expect,
+  input bist_clear,
+  output reg bist_error
+);
+
+  wire bist_hit;
+  wire macro_ren;
+  wire macro_wen;
+  wire [6:0] macro_raddr;
+  wire [6:0] macro_waddr;
+  wire [63:0] macro_wdata;
+  wire [63:0] macro_wmask;
+  reg bist_read;
+  wire bist_mismatch;
+
+  // collar mux in front of the macro pins
+  assign bist_hit = bist_ce & (bist_addr[10:7] == 4'd0);
+  assign macro_ren = bist_en ? bist_hit & ~bist_we : ren;
+  assign macro_wen = bist_en ? bist_hit & bist_we : wen;
+  assign macro_raddr = bist_en ? bist_addr[6:0] : raddr;
+  assign macro_waddr = bist_en ? bist_addr[6:0] : waddr;
+  assign macro_wdata = bist_en ? {64{bist_data}} : wdata;
+  assign macro_wmask = bist_en ? {64{1'b1}} : wmask;
+
+  fakeregfile_128x64 u_macro (
+    .rclk(clk),
+    .ren_in(macro_ren),
+    .raddr_in(macro_raddr),
+    .rdata_out(rdata),
+    .wclk(clk),
+    .wen_in(macro_wen),
+    .waddr_in(macro_waddr),
+    .wdata_in(macro_wdata),
+    .wmask_in(macro_wmask)
+  );
+
+  // read compare
+  always @(posedge clk) begin
+    bist_read <= bist_en & bist_hit & ~bist_we;
+  end
+
+  assign bist_mismatch = |(rdata ^ {64{bist_expect}});
+
+  always @(posedge clk) begin
+    if (bist_clear) begin
+      bist_error <= 1'b0;
+    end else if (bist_check & bist_read & bist_mismatch) begin
+      bist_error <= 1'b1;
+    end
+  end
+
+endmodule
