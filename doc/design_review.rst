@@ -1,0 +1,190 @@
+=========================
+Farsund-WQS Design Review
+=========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. The review worked concrete cases through the plan by reading and
+arithmetic and kept only faults it could show with a failing case (R1 to
+R12). A second review of the fixed plan added four cases (C1 to C4). The first
+routing trial then showed that no macro of the kit can lie (L1), which
+changed the floorplan and was reviewed in the same way. Every fix below is
+part of the Farsund-WQS Specification, and each finding is covered by a
+testbench run, a protocol model or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - At 495 x 124 um a standing 256x128 macro, 88 um tall with halos,
+       leaves 36 um, less than the 48.7 um of the two stacked exchange-ID
+       banks. With a pin channel for each facing pair the regions need about
+       560 um of length.
+     - Packing drawn to scale from the first synthesis, pin channels counted
+       as halo, outline from the 63% rule with those halos, region lengths in
+       the specification. The lying exchange-ID banks of this fix were later
+       given up (L1).
+     - floorplan run, placement check
+   * - R2
+     - high
+     - Grants come every other cycle. A doorbell whose pending bit lands just
+       before an update cycle waits a further cycle, and the AR starts in
+       cycle 13.
+     - Pending bit set in the merge cycle, one-cycle address add, budget of
+       11 cycles plus 1 for the frame phase.
+     - latency (both frame phases)
+   * - R3
+     - high
+     - A tail doorbell and a head read update one SQ row as separate
+       read-modify-writes. The head write restores the old tail, and the
+       entries just rung are never fetched. Two grants in a row read the same
+       head and deliver one entry twice.
+     - One port controller per bank with an in-flight table that forwards
+       the merged row, head written in the read-data cycle, pending bit
+       cleared from the forwarded compare.
+     - ordering, protocol models
+   * - R4
+     - high
+     - The context macros have no write mask. One busy queue with a doorbell
+       per entry needs four accesses every three cycles on one bank at four
+       lanes (133%).
+     - Write-back cache of eight queues in each SQ context bank, banks
+       chosen by function XOR queue bits, bank loads at four and six lanes
+       derived in the specification.
+     - ordering (one hot queue, one doorbell per entry, at least 300
+       entries per 1,000 cycles), workload
+   * - R5
+     - high
+     - Entries of one queue go to two lanes. Both posting units read tail 7
+       and write slot 7, so one completion is lost. A head doorbell's
+       read-modify-write can restore an old tail, and two lanes' moderation
+       updates can lose a count.
+     - CQ slot allocated once, in ``cpl_route``, through the CQ controller
+       that also serves head doorbells and AHB. One serialized moderation
+       updater.
+     - ordering, workload (every posted entry checked)
+   * - R6
+     - high
+     - One guest stops consuming completions. Its full CQ blocks the head of
+       a lane's staging, staging fills, ``cpl_ready`` falls and every function
+       of the port stops.
+     - Completion credit per queue pair in the SQ context, room ANDed with
+       pending so that a fetch needs a free CQ slot. A completion that still
+       finds its CQ full is dropped and counted.
+     - errors
+   * - R7
+     - high
+     - A 64 KB charge against a 4 KB quantum clears the credit bit, and only a
+       grant could replenish it, so the function starves. Re-arming every bit
+       each round instead gives every function one entry a round whatever its
+       weight.
+     - Rounds-to-wait count per function, set at each charge and counted down
+       at round advances. A grant whose replenished deficit is not positive
+       is void.
+     - ordering (bandwidth shares), protocol models
+   * - R8
+     - high
+     - One read per entry and a 64-row tracker allow 64 reads in flight, so
+       one entry every three cycles holds only up to 192 cycles of read
+       latency. A host read through PCIe takes 500 cycles or more.
+     - Three tracker records per row by write mask (192 reads, 8-bit ARID).
+       The specification derives the latency the rate holds at.
+     - workload (500 cycles of read latency), errors (192 reads in flight
+       at 3,000 cycles)
+   * - R9
+     - high
+     - A read error leaves its entry undeliverable and its outstanding count
+       never returns, so after as many errors as the quota the function is
+       blocked. A write error still raises an interrupt for an entry that was
+       never written.
+     - A read error discards the entry, takes no exchange ID, returns the
+       count and the credit, charges 1 unit, disables the SQ and raises the
+       error status and interrupt. A write error stops the CQ and skips
+       moderation.
+     - errors
+   * - R10
+     - high
+     - A core reset alone in mid-traffic leaves an accepted AW without its W,
+       lets old R beats meet reused ARIDs and lets an old completion free an
+       ID that is already free, so one ID serves two exchanges.
+     - Core reset alone only after quiesce and idle, or together with the
+       neighbours' interfaces. R beats without a record and completions of
+       unallocated IDs are dropped and counted.
+     - resets, errors, review
+   * - R11
+     - high
+     - BIST leaves a background pattern in every macro and no reset follows.
+       Every free-list link reads one value, so one ID goes to many
+       exchanges, and quotas and enables hold arbitrary values.
+     - Initialization sweep after the core reset and after ``bist_en``
+       falls, ready outputs low until it ends, its length and the first
+       accepting cycle in the specification.
+     - bist (traffic after BIST without a reset), four-state check after
+       reset
+   * - R12
+     - medium
+     - At six lanes the function-state side streams and the exchange-ID
+       banks are full, so AHB writes and void-grant returns find no slot.
+     - Freed IDs refill the prefetch queue directly, void-grant returns are
+       owed and applied in the arbiter's own write, and the rare AHB access to
+       function state takes a side-stream slot while charges and returns wait
+       in short buffers.
+     - not yet covered by the testbench, which keeps ``LANES`` = 4. A
+       workload at ``LANES`` = 6 outside the signed-off configuration is
+       still to be run.
+   * - C1
+     - high
+     - A queue without credit is fetched because another queue of the
+       function makes the function eligible, or because a second grant is
+       picked before the first grant's head read has cleared the room bit.
+       Its completion then finds the CQ full.
+     - Queue picked from pending AND room per queue. ``issue`` voids a grant
+       that reads zero credit, with updates in flight merged, and leaves the
+       head where it is.
+     - review, protocol models
+   * - C2
+     - high
+     - After a permitted core reset an exchange still open in the FC engine
+       completes with an ID that has since been given to another function's
+       new command, which is completed with the wrong entry.
+     - Idle only when the entry buffers, the delivery link and staging are
+       empty and every exchange ID has returned. Otherwise the FC engine must
+       be reset with the core.
+     - review, resets, protocol models
+   * - C3
+     - high
+     - A core reset between the two beats of a doorbell makes the next value
+       beat look like an offset, and every later doorbell is misaligned.
+     - Quiesce holds ``db_ready`` low after a complete pair before idle
+       sets. In the reset together with the neighbours the doorbell sender
+       is reset as well.
+     - review, resets, protocol models
+   * - C4
+     - high
+     - A void grant's outstanding count is to be returned in the function's
+       next arbiter write, but the count itself holds the function at quota,
+       so it never wins again.
+     - Quota compared with the count less owed returns, at-quota flop cleared
+       when a return becomes owed, and a return kept for every void grant in
+       flight (an owed bit per function, and a further void of that function
+       returned through the side stream).
+     - review, protocol models
+   * - L1
+     - high
+     - The kit's SRAM macros have their signal pins on M4 along one edge,
+       under an M4 obstruction over the whole macro. A lying macro puts them
+       on a horizontal edge with no legal via access, so detailed routing
+       stops at pin access on every pin of the ten lying macros.
+     - Every macro stands with its pins facing a channel. The core height is
+       set by the standing 2048x39 macro, the length by the 63% rule and the
+       packing. The 4:1 outline and the lying 2048x39 macros of the
+       requirements are not met, and the specification says so.
+     - floorplan run with the router's pin access check, placement check
+
+**Pending:** the results of the covering runs.
