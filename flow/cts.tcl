@@ -1,0 +1,172 @@
+source flow/settings.tcl
+source flow/query.tcl
+set_thread_count $::env(PNR_THREADS)
+
+# placed design at both corners
+read_db $::env(STAGE_IN)
+source flow/corners.tcl
+read_sdc $::env(SDC_FUNC)
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# port buffers
+buffer_ports -inputs -outputs
+detailed_placement
+
+# macro clock pins off the tree
+# The tree builder would put the macros on a tree of their own and clock them well ahead of
+# the registers, so their clock pins are taken off before the tree is built and hung on the
+# register tree afterwards.
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend detached [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [llength $detached] macro clock pins detached"
+
+# hold between the two clocks
+# Scan shift drives clk and hclk from one tester clock, so the crossings between them
+# get a hold check here, and the tree builder can hold the faster tree back to the other.
+check_hold_across $shift_clocks
+
+# register tree
+# The router's own builder takes the skew and slew bounds in a hook; the plain command is
+# the fallback.
+if {![hook cts_tree]} {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
+set_propagated_clock [all_clocks]
+report_cts -out_file $report_dir/clock_tree.txt
+
+# macro clock pins onto the register tree
+# Each macro gets a clock buffer of its own beside its clock pins. It is driven from the net
+# above the nearest leaf buffer that the macro's old net reaches through buffers alone, so
+# the macro sees the ungated clock with about the registers' insertion delay.
+set leaves [dict create]
+set by_macro [dict create]
+foreach entry $detached {
+    lassign $entry iterm root
+    dict lappend by_macro [$iterm getInst] $iterm
+    dict set roots [$iterm getInst] $root
+}
+set index 0
+dict for {macro iterms} $by_macro {
+    set root [dict get $roots $macro]
+    if {![dict exists $leaves $root]} {
+        set found {}
+        set nets [list $root]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            set driver ""
+            set has_register 0
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                if {[$pin isOutputSignal]} {
+                    set driver $inst
+                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm SI] ne "NULL"} {
+                    set has_register 1
+                }
+            }
+            if {$has_register && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                lappend found $driver
+            }
+        }
+        dict set leaves $root $found
+    }
+    set shape [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set best ""
+    set best_distance -1
+    foreach driver [dict get $leaves $root] {
+        lassign [centre_of $driver] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        foreach iterm $iterms {
+            $iterm connect $root
+        }
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_${index}_buffer"]
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "clock tree: $index macro clock buffers"
+global_connect
+detailed_placement
+
+# hclk held back to clk
+# Scan shift runs both clocks from one tester clock. The hclk tree has a tenth of the
+# registers and comes out well ahead of clk, so delay buffers go in at its root until the
+# middles of both trees' latencies meet, which spares hold buffers on every crossing.
+estimate_parasitics -placement
+lassign $shift_clocks reference delayed
+for {set count 0} {$count < $clock_delay_max} {incr count} {
+    set gap [expr {[clock_latency_middle $reference slow] - [clock_latency_middle $delayed slow]}]
+    if {$gap < $clock_delay_step} {
+        break
+    }
+    insert_buffer -buffer_cell $clock_delay_cell -net $delayed \
+        -buffer_name ${delayed}_delay -net_name ${delayed}_delay
+    estimate_parasitics -placement
+}
+puts [format "clock tree: %d delay buffers on %s, %.1f ps left to %s" $count $delayed $gap $reference]
+detailed_placement
+
+# constraints again behind the tree
+# Port delays count from the registers' mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+hook estimates
+estimate_parasitics -placement
+set tree_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# timing repair, setup at the slow corner and hold at both
+# Hold and the electrical limits are repaired with the scan enable free and with hold
+# checked across the shift clocks, so that the shift paths get their buffers too. Setup is
+# left to the shift mode there, since in the functional view a chain that starts on an
+# hclk register would read as a crossing.
+repair_each_mode -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+check_hold_across $shift_clocks
+repair_each_mode -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
+detailed_placement
+check_placement
+
+# database
+global_connect
+write_stage
+
+# figures in the functional view
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "behind the tree, before repair: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" {*}$tree_slack]
+source flow/stage_report.tcl

@@ -1,0 +1,84 @@
+source flow/settings.tcl
+source flow/query.tcl
+set_thread_count $::env(PNR_THREADS)
+
+# routed design, timed on extracted parasitics
+read_db $::env(STAGE_IN)
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $rc_script
+hook estimates
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+remove_fillers
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $report_dir/routed.spef
+read_spef $report_dir/routed.spef
+set routed_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts [format "routed, before the ECO: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" {*}$routed_slack]
+
+# cells as they stand, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on the routed design
+global_route -start_incremental
+repair_each_mode -setup -setup_margin 0
+unset_case_analysis [get_ports $scan_enable_port]
+check_hold_across $shift_clocks
+repair_design -slew_margin $slew_margin
+repair_each_mode -hold -hold_margin $eco_hold_margin
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# wires of every net on a new, resized or moved cell are taken out and routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+set drc_file [open $report_dir/drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+
+# fillers
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# database
+write_stage
+
+# figures in the functional view
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $report_dir/eco.spef
+read_spef $report_dir/eco.spef
+source flow/stage_report.tcl
+set report [open $report_dir/eco.txt a]
+puts $report "detailed route: $drc_count violations"
+close $report
