@@ -1,0 +1,220 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := wqs
+LANES ?= 4
+BUILD_DIR ?= build
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_REPORT_DIR := $(BUILD_DIR)/reports/synth
+PNR_DIR := $(BUILD_DIR)/pnr
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# kit
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+THRESHOLDS := RVT LVT SLVT
+MACROS := fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+
+corner_libs = $(foreach vt,$(THRESHOLDS),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+LIB_SLOW := $(call corner_libs,SS)
+LIB_FAST := $(call corner_libs,FF)
+MACRO_LIB := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEF := $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# design
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+MACRO_MODELS := $(sort $(wildcard sim/macros/*.v))
+MODEL_FILES := $(MACRO_MODELS) $(sort $(wildcard sim/cells/*.v))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_BIST := constraints/bist.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+# synthesis settings
+SYNTH_EFFORT ?= medium
+SYNTH_DONT_USE ?=
+SLVT_MAX_PCT := 32
+
+export TOP LANES BUILD_DIR SYNTH_DIR SYNTH_REPORT_DIR PNR_DIR REPORT_DIR NETLIST
+export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
+export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
+
+.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv signoff versions clean ci FORCE
+FORCE:
+
+all: final
+
+# content stamps
+# A stamp holds the digest of a stage's inputs and is rewritten only when that digest changes, so a
+# stage reruns on a change of content and never on a touched file. $(1) stage, $(2) hashed files,
+# $(3) stages to finish first, $(4) settings.
+define stamp_rule
+$(STAMP_DIR)/$(1).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(strip $(4))'; } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_SETTINGS := $(LANES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIB_SLOW) $(MACRO_LIB) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+
+$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),,$(SYNTH_SETTINGS)))
+
+$(NETLIST): $(STAMP_DIR)/synth.sha256
+	@mkdir -p $(SYNTH_DIR) $(SYNTH_REPORT_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_REPORT_DIR)/run.json) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_REPORT_DIR)/summary.txt
+
+synth: $(NETLIST)
+
+# layout stages
+# Each stage reads the database of the one before and writes build/pnr/STAGE.odb with a DEF beside it.
+PNR_STAGES := floorplan place cts route eco final
+# A stage hashes its own script and every shared one, but not the other stages' scripts.
+FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl))
+flow_inputs = $(filter-out $(patsubst %,flow/%.tcl,$(filter-out $(1),$(PNR_STAGES))),$(FLOW_SCRIPTS)) $(SDC_FILES) tools/tools.mk
+previous_floorplan :=
+previous_place := floorplan
+previous_cts := place
+previous_route := cts
+previous_eco := route
+previous_final := eco
+
+$(foreach stage,$(PNR_STAGES),$(eval $(call stamp_rule,$(stage),\
+  $(call flow_inputs,$(stage)) $(if $(previous_$(stage)),$(STAMP_DIR)/$(previous_$(stage)).sha256,$(NETLIST)),\
+  $(if $(previous_$(stage)),$(PNR_DIR)/$(previous_$(stage)).odb,$(NETLIST)),$(PNR_THREADS))))
+
+define pnr_rule
+$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
+	@mkdir -p $(PNR_DIR) $(REPORT_DIR)/$(1) $(LOG_DIR)
+	STAGE=$(1) STAGE_IN=$(if $(previous_$(1)),$(PNR_DIR)/$(previous_$(1)).odb) STAGE_OUT=$$@ \
+	  REPORT_DIR=$(REPORT_DIR)/$(1) $(call pnr_stage,$(1),$(LOG_DIR)/$(1).log) > /dev/null
+	@test -s $(PNR_DIR)/$(1).def || { echo "$(1): no DEF beside $$@"; exit 1; }
+
+$(1): $(PNR_DIR)/$(1).odb
+endef
+
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rule,$(stage))))
+
+# floorplan and scan targets, first on the floorplan (the 63% rule), then on the placed design
+check-floorplan: $(PNR_DIR)/place.odb
+	@mkdir -p $(REPORT_DIR)/check_floorplan
+	@for stage in floorplan place; do \
+	  mkdir -p $(REPORT_DIR)/check_floorplan/$$stage; \
+	  CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_STAGE=$$stage \
+	    REPORT_DIR=$(REPORT_DIR)/check_floorplan/$$stage PNR_DIR=$(PNR_DIR) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$$stage.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/check_floorplan_$$stage.log; exit 1; }; \
+	  tail -3 $(REPORT_DIR)/check_floorplan/$$stage/check_floorplan.txt; \
+	done
+
+# picture of the placed layout
+picture: $(PNR_DIR)/place.odb
+	@mkdir -p $(BUILD_DIR)/pictures
+	PICTURE_DEF=$(PNR_DIR)/place.def PICTURE_OUT=$(BUILD_DIR)/pictures/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# lint
+lint:
+	@mkdir -p $(LOG_DIR)
+	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(MODEL_FILES)
+	$(call tool_lint,$(RTL_FILES),$(MODEL_FILES)) > $(LOG_DIR)/lint.log 2>&1 || { cat $(LOG_DIR)/lint.log; exit 1; }
+	@echo "lint clean: $(words $(RTL_FILES)) files"
+
+# equivalence of the synthesized netlist
+# The checker refuses paths through symbolic links and inputs in its own folder, so the job runs in
+# the resolved build folder with copies of its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_BUDGET_S ?= 1800
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@for lib in $(LIB_SLOW) $(MACRO_LIB); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/in/$$(basename $$lib .gz);; *) cp $$lib $(EQUIV_DIR)/in/;; esac; \
+	done
+	TOP=$(TOP) LIBS="$(notdir $(LIB_SLOW:.gz=) $(MACRO_LIB))" BUDGET=$(EQUIV_BUDGET_S) THREADS=$(EQUIV_THREADS) \
+	  $(equiv_job) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && { $(call equiv_run,job.yaml) > equiv.log 2>&1 && status=0 || status=$$?; }; \
+	  grep -i verdict equiv.log | tail -1; exit $$status
+
+# testbench in Verilator, from the files and runs that design.json lists
+# The simulator's own closing report lines begin with a dash and are skipped when the verdict is read.
+BENCH_DIR = $(BUILD_DIR)/bench
+DESIGN_FIELD = python3 -c 'import json,sys; d=json.load(open("design.json")); v=d["bench"][sys.argv[2]] if sys.argv[1] == "bench" else d[sys.argv[2]]; print(*(v if isinstance(v, list) else [v]), sep="\n")'
+
+bench:
+	@test -f design.json || { echo "bench: design.json is missing"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module $$($(DESIGN_FIELD) bench top) \
+	  $$($(DESIGN_FIELD) bench inc | sed -n '/./s/^/-I/p') -Mdir $(BENCH_DIR)/obj -o bench \
+	  $$($(DESIGN_FIELD) bench files) $$($(DESIGN_FIELD) design files) $(MACRO_MODELS) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; runs=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
+	  $(BENCH_DIR)/obj/bench $$args +period_ns=$$period > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	  echo "$$args: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log || failed=1; \
+	  runs=$$((runs + 1)); \
+	done < <($(DESIGN_FIELD) bench plusargs); \
+	[ $$runs -gt 0 ] || { echo "bench: design.json lists no run"; exit 1; }; \
+	exit $$failed
+
+# protocol models
+model:
+	$(MAKE) -f formal/model.mk
+
+signoff: final check-floorplan
+	signoff run signoff/$(TOP).toml
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BENCH_DIR) $(BUILD_DIR)/equiv $(BUILD_DIR)/pictures
+
+# continuous integration: the function checks, the flow at full size, the early sign-off of the
+# placed design and the project's own floorplan and slack checks
+CI_STAGE ?= final
+CI_SIGNOFF_DIR = $(BUILD_DIR)/signoff
+ci_reports = $(REPORT_DIR)/place/place.txt $(if $(filter final,$(CI_STAGE)),$(REPORT_DIR)/route/route.txt $(REPORT_DIR)/final/final.txt)
+
+ci:
+	@mkdir -p $(LOG_DIR); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass"; \
+	  else failed=$$((failed + 1)); echo "== $$name: FAIL"; fi; }; \
+	step function signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)/function; \
+	step flow $(MAKE) --no-print-directory $(CI_STAGE); \
+	step floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def --out $(CI_SIGNOFF_DIR)/early; \
+	step slack python3 scripts/check_slack.py signoff/pending $(ci_reports); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
