@@ -116,23 +116,25 @@ module arbiter #(
 
   // quota result of the last update, seen by the next pick before it reaches its flop
   reg qu_valid;
-  reg [6:0] qu_function;
   reg qu_value;
 
   // rounds to wait on their way to their flops, seen by the pick as well, so that a function
   // whose deficit has just run out is not granted into a void
   reg dw_valid;
-  reg [6:0] dw_function;
   reg [3:0] dw_wait;
   reg sg_valid;
   reg sg_blocking;
-  reg [6:0] sg_function;
   reg [23:0] sg_shifted;
   reg sg_exact;
   reg [15:0] sg_last_round;
   reg sw_valid;
-  reg [6:0] sw_function;
   reg [3:0] sw_rounds;
+
+  // stage functions held one-hot as well, to keep number compares out of the pick
+  reg [127:0] qu_one;
+  reg [127:0] dw_one;
+  reg [127:0] sg_one;
+  reg [127:0] sw_one;
 
   // function pick
   reg [127:0] eligible;
@@ -144,8 +146,8 @@ module arbiter #(
 
   always @* begin
     for (i = 0; i < 128; i = i + 1) begin
-      passing[i] = (dw_valid & (dw_function == i[6:0])) | (sg_valid & sg_blocking & (sg_function == i[6:0])) | (sw_valid & (sw_rounds != 4'd0) & (sw_function == i[6:0]));
-      blocked[i] = at_quota[i] | (qu_valid & qu_value & (qu_function == i[6:0])) | passing[i];
+      passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & (sw_rounds != 4'd0) & sw_one[i]);
+      blocked[i] = at_quota[i] | (qu_valid & qu_value & qu_one[i]) | passing[i];
       settling[i] = function_ready[i] & ~at_quota[i] & passing[i] & (wait_rounds[i*4 +: 4] == 4'd0);
       eligible[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] == 4'd0);
       waiting[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] != 4'd0);
@@ -332,7 +334,7 @@ module arbiter #(
       mw_function <= u_function;
       mw_grants <= u_grants_next;
       mw_pointer <= u_pointer_next;
-      qu_function <= u_function;
+      qu_one <= u_one;
       qu_value <= u_owed ? (u_ok ? u_room_none : u_room_over) : (u_ok ? u_room_low : u_room_none);
     end
   end
@@ -452,7 +454,9 @@ module arbiter #(
 
   always @(posedge clk) begin
     if (dv_valid) begin
-      dw_function <= dv_function;
+      for (i = 0; i < 128; i = i + 1) begin
+        dw_one[i] <= dv_function == i[6:0];
+      end
       dw_wait <= dv_rounds_left[25] ? 4'd0 : (dv_rounds_left[24:4] != 21'd0) ? 4'd15 : dv_rounds_left[3:0];
     end
   end
@@ -950,7 +954,9 @@ module arbiter #(
 
   always @(posedge clk) begin
     if (sb_w_valid) begin
-      sg_function <= sb_w_function;
+      for (i = 0; i < 128; i = i + 1) begin
+        sg_one[i] <= sb_w_function == i[6:0];
+      end
       sg_shifted <= sg_extended[{2'd0, sb_w_word[3:0]} +: 24];
       sg_exact <= (sb_w_word[27:4] & ~(24'hffffff << sb_w_word[3:0])) == 24'd0;
       sg_blocking <= sb_w_word[27] | (sb_w_word[27:4] == 24'd0);
@@ -964,7 +970,7 @@ module arbiter #(
 
   always @(posedge clk) begin
     if (sg_valid) begin
-      sw_function <= sg_function;
+      sw_one <= sg_one;
       sw_rounds <= (~sg_blocking | sg_rounds_left[25]) ? 4'd0 : (sg_rounds_left[24:4] != 21'd0) ? 4'd15 : sg_rounds_left[3:0];
     end
   end
@@ -1022,11 +1028,11 @@ module arbiter #(
       wire [3:0] wait_now;
 
       assign u_here = u_valid & u_one[f];
-      assign quota_here = qu_valid & (qu_function == f);
+      assign quota_here = qu_valid & qu_one[f];
       assign side_here = sq_valid & (sq_function == f);
-      assign deficit_void_here = dw_valid & (dw_function == f);
+      assign deficit_void_here = dw_valid & dw_one[f];
       assign void_here = vs_valid & (vs_function == f);
-      assign wait_here = sw_valid & (sw_function == f);
+      assign wait_here = sw_valid & sw_one[f];
       assign sweep_here = sweep_blocked_valid & (sweep_blocked_function == f);
       assign wait_now = wait_rounds[f*4 +: 4];
 

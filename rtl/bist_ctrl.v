@@ -29,6 +29,8 @@ module bist_ctrl #(
 
   localparam integer LAST_INDEX = DEPTH - 1;
   localparam [10:0] LAST_ADDRESS = LAST_INDEX[10:0];
+  localparam integer BEFORE_LAST_INDEX = DEPTH - 2;
+  localparam [10:0] BEFORE_LAST = BEFORE_LAST_INDEX[10:0];
 
   reg mode_sampled;
   reg start_sampled;
@@ -38,15 +40,17 @@ module bist_ctrl #(
   reg second_op;
   reg [10:0] address;
   reg [1:0] drain_count;
+  reg descending;
+  reg single;
+  reg at_end;
 
   wire start_rise;
-  wire element_down;
-  wire element_single;
   wire op_write;
   wire op_value;
   wire op_last;
-  wire address_last;
   wire next_down;
+  wire [10:0] address_up;
+  wire [10:0] address_down;
 
   always @(posedge clk) begin
     mode_sampled <= mode;
@@ -57,15 +61,16 @@ module bist_ctrl #(
   assign start_rise = start_sampled & ~start_previous;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
-  assign element_down = (element == 3'd3) | (element == 3'd4);
-  assign element_single = (element == 3'd0) | (element == 3'd5);
   assign op_write = (element == 3'd0) | second_op;
   assign op_value = op_write ? ((element == 3'd1) | (element == 3'd3)) : ((element == 3'd2) | (element == 3'd4));
-  assign op_last = element_single | second_op;
-  assign address_last = element_down ? (address == 11'd0) : (address == LAST_ADDRESS);
+  assign op_last = single | second_op;
   assign next_down = (element == 3'd2) | (element == 3'd3);
+  assign address_up = address + 11'd1;
+  assign address_down = address - 11'd1;
 
   // sequencer
+  // direction, single-op element and last address are held in flops to keep element decodes
+  // and address compares out of the address step
   always @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
@@ -73,6 +78,9 @@ module bist_ctrl #(
       second_op <= 1'b0;
       address <= 11'd0;
       drain_count <= 2'd0;
+      descending <= 1'b0;
+      single <= 1'b1;
+      at_end <= 1'b0;
     end else if (~mode_sampled) begin
       state <= STATE_IDLE;
     end else begin
@@ -83,6 +91,9 @@ module bist_ctrl #(
             element <= 3'd0;
             second_op <= 1'b0;
             address <= 11'd0;
+            descending <= 1'b0;
+            single <= 1'b1;
+            at_end <= 1'b0;
           end
         end
 
@@ -93,14 +104,18 @@ module bist_ctrl #(
         STATE_RUN: begin
           second_op <= ~op_last;
           if (op_last) begin
-            if (~address_last) begin
-              address <= element_down ? address - 11'd1 : address + 11'd1;
+            if (~at_end) begin
+              address <= descending ? address_down : address_up;
+              at_end <= descending ? (address == 11'd1) : (address == BEFORE_LAST);
             end else if (element == 3'd5) begin
               state <= STATE_DRAIN;
               drain_count <= 2'd3;
             end else begin
               element <= element + 3'd1;
               address <= next_down ? LAST_ADDRESS : 11'd0;
+              descending <= next_down;
+              single <= (element == 3'd4);
+              at_end <= 1'b0;
             end
           end
         end

@@ -119,13 +119,15 @@ module cfg_cdc (
         fabric_request <= 1'b1;
       end
 
-      // a core reset or sweep that starts meanwhile aborts the transfer
+      // a core reset that starts meanwhile aborts the transfer, and a sweep aborts only context
+      // transfers. Core registers are served during the sweep, and an abort on the synchronized
+      // ready would drop a CONTROL write that meets the end of the sweep.
       if (fabric_request & fabric_ack) begin
         response <= 1'b1;
         response_error <= core_error;
         fabric_request <= 1'b0;
         fabric_release <= 1'b1;
-      end else if (fabric_request & ~core_ready) begin
+      end else if (fabric_request & (core_in_reset | (~core_ready & (request_target != 3'd5)))) begin
         response <= 1'b1;
         response_error <= 1'b1;
         fabric_request <= 1'b0;

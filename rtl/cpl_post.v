@@ -54,7 +54,6 @@ module cpl_post (
   reg [4:0] staged;
   reg [4:0] posted;
   reg [4:0] passed;
-  reg post_counted;
   reg [15:0] dropped;
   wire fill_skip;
   wire fill_done;
@@ -78,10 +77,8 @@ module cpl_post (
       staged <= 5'd0;
       posted <= 5'd0;
       passed <= 5'd0;
-      post_counted <= 1'b0;
       dropped <= 16'd0;
     end else begin
-      post_counted <= post_take;
       held <= held + {4'd0, stage_reserve} - {4'd0, b_read | response_skip};
       if (stage_reserve) begin
         reserve_entry <= reserve_entry + 4'd1;
@@ -99,7 +96,7 @@ module cpl_post (
         dropped[response_entry] <= 1'b0;
       end
       staged <= staged + {4'd0, stage_done | stage_drop} - {4'd0, fill_done | fill_skip};
-      posted <= posted + {4'd0, post_counted} - {4'd0, b_read};
+      posted <= posted + {4'd0, post_take} - {4'd0, b_read};
       passed <= passed + {4'd0, fill_done | fill_skip} - {4'd0, b_read | response_skip};
     end
   end

@@ -32,8 +32,7 @@ module cpl_route #(
   input alloc_ready,
   input alloc_done,
   input alloc_ok,
-  input [59:0] alloc_base,
-  input [15:0] alloc_tail,
+  input [59:0] alloc_address,
   input alloc_phase,
   input [10:0] alloc_vector,
   input alloc_ie,
@@ -282,7 +281,7 @@ module cpl_route #(
     .clk(clk),
     .clear(clear),
     .push(alloc_done),
-    .push_data({alloc_ok, pending_head[16:10], alloc_phase, alloc_base + {44'd0, alloc_tail}, alloc_ie, alloc_vector, pending_head[9:0]}),
+    .push_data({alloc_ok, pending_head[16:10], alloc_phase, alloc_address, alloc_ie, alloc_vector, pending_head[9:0]}),
     .pop(slot_pop),
     .head(slot_head),
     .occupied(slot_occupied)

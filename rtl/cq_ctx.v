@@ -18,13 +18,12 @@ module cq_ctx #(
   input alloc_valid,
   input [9:0] alloc_queue,
   output alloc_ready,
-  output alloc_done,
-  output alloc_ok,
-  output [59:0] alloc_base,
-  output [15:0] alloc_tail,
-  output alloc_phase,
-  output [10:0] alloc_vector,
-  output alloc_ie,
+  output reg alloc_done,
+  output reg alloc_ok,
+  output reg [59:0] alloc_address,
+  output reg alloc_phase,
+  output reg [10:0] alloc_vector,
+  output reg alloc_ie,
 
   input cqdb_valid,
   input [9:0] cqdb_queue,
@@ -112,9 +111,14 @@ module cq_ctx #(
   wire [1:0] doorbell_occupied;
   wire [1:0] doorbell_after_pop;
   wire [25:0] doorbell_head;
+  wire head_load;
   wire head_request;
   wire head_go;
+  reg head_waiting;
+  reg [25:0] head_entry;
   reg [1:0] head_flight;
+  reg head_result_valid;
+  reg credit_result_valid;
   wire [1:0] credit_occupied;
   wire [2:0] credit_claims;
 
@@ -126,7 +130,7 @@ module cq_ctx #(
     .clear(clear),
     .push(cqdb_valid & cqdb_ready),
     .push_data({cqdb_queue[4:3] ^ cqdb_queue[1:0], cqdb_queue[9:5], cqdb_queue[2:0], cqdb_head}),
-    .pop(head_go),
+    .pop(head_load),
     .head(doorbell_head),
     .occupied(doorbell_occupied)
   );
@@ -139,9 +143,30 @@ module cq_ctx #(
     end
   end
 
-  assign doorbell_after_pop = head_go ? {1'b0, doorbell_occupied[1]} : doorbell_occupied;
-  assign credit_claims = {1'd0, head_flight} + {2'd0, credit_occupied[0]} + {2'd0, credit_occupied[1]};
-  assign head_request = doorbell_occupied[0] & (credit_claims < 3'd2) & ~clear;
+  assign doorbell_after_pop = head_load ? {1'b0, doorbell_occupied[1]} : doorbell_occupied;
+  assign credit_claims = {1'd0, head_flight} + {2'd0, head_result_valid} + {2'd0, credit_result_valid}
+                       + {2'd0, credit_occupied[0]} + {2'd0, credit_occupied[1]};
+
+  // the doorbell at the head moves into a register of its own, and a bank grant clears only that
+  // register, never the queue
+  assign head_load = doorbell_occupied[0] & ~head_waiting & (credit_claims < 3'd2) & ~clear;
+  assign head_request = head_waiting;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      head_waiting <= 1'b0;
+    end else if (head_load) begin
+      head_waiting <= 1'b1;
+    end else if (head_go) begin
+      head_waiting <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_load) begin
+      head_entry <= doorbell_head;
+    end
+  end
 
   // interrupt lookups for write errors, timer interrupts and read errors, one at a time
   reg lookup_busy;
@@ -156,6 +181,9 @@ module cq_ctx #(
   reg [9:0] lane_queue;
   wire lookup_go;
   wire [1:0] qerr_occupied;
+  wire [1:0] qerr_claims;
+  reg qerr_push;
+  reg [9:0] qerr_push_queue;
 
   lane_arbiter #(
     .WIDTH(LANES)
@@ -179,7 +207,8 @@ module cq_ctx #(
 
   assign lookup_lane = ~berr_valid & ~timer_valid;
   assign lookup_q = berr_valid ? berr_queue : timer_valid ? timer_queue : lane_queue;
-  assign lookup_take = ~lookup_busy & irq_space & ~clear & (berr_valid | timer_valid | ((|rerr_request) & ~qerr_occupied[1]));
+  assign qerr_claims = {1'b0, qerr_occupied[0]} + {1'b0, qerr_occupied[1]} + {1'b0, qerr_push};
+  assign lookup_take = ~lookup_busy & irq_space & ~clear & (berr_valid | timer_valid | ((|rerr_request) & (qerr_claims < 2'd2)));
 
   assign berr_ready = lookup_take & berr_valid;
   assign timer_ready = lookup_take & ~berr_valid & timer_valid;
@@ -190,6 +219,7 @@ module cq_ctx #(
       lookup_busy <= 1'b0;
       lookup_request <= 1'b0;
       ev_rerr <= 1'b0;
+      qerr_push <= 1'b0;
     end else begin
       if (lookup_take) begin
         lookup_busy <= 1'b1;
@@ -202,6 +232,7 @@ module cq_ctx #(
         lookup_request <= 1'b0;
       end
       ev_rerr <= |rerr_grant;
+      qerr_push <= |rerr_grant;
     end
   end
 
@@ -210,13 +241,19 @@ module cq_ctx #(
       lookup_code <= berr_valid ? SET_ERROR : VECTOR;
       lookup_bank <= lookup_q[4:3] ^ lookup_q[1:0];
       lookup_row <= {lookup_q[9:5], lookup_q[2:0]};
+      qerr_push_queue <= lane_queue;
     end
   end
 
-  // slot allocations wait in a two-entry queue, so the route sees a registered ready
+  // slot allocations wait in a two-entry queue behind a registered ready. The head moves into a
+  // register of its own, which is refilled in its grant cycle to let allocations to one row follow
+  // each other through the bank's forwarding.
   wire [1:0] alloc_occupied;
-  wire [9:0] alloc_q;
+  wire [9:0] alloc_head;
+  wire alloc_load;
   wire alloc_go;
+  reg alloc_waiting;
+  reg [9:0] alloc_q;
 
   message_fifo #(
     .WIDTH(10),
@@ -226,12 +263,29 @@ module cq_ctx #(
     .clear(clear),
     .push(alloc_valid & alloc_ready),
     .push_data({alloc_queue[4:3] ^ alloc_queue[1:0], alloc_queue[9:5], alloc_queue[2:0]}),
-    .pop(alloc_go),
-    .head(alloc_q),
+    .pop(alloc_load),
+    .head(alloc_head),
     .occupied(alloc_occupied)
   );
 
   assign alloc_ready = ~alloc_occupied[1];
+  assign alloc_load = alloc_occupied[0] & (~alloc_waiting | alloc_go) & ~clear;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      alloc_waiting <= 1'b0;
+    end else if (alloc_load) begin
+      alloc_waiting <= 1'b1;
+    end else if (alloc_go) begin
+      alloc_waiting <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_load) begin
+      alloc_q <= alloc_head;
+    end
+  end
 
   message_fifo #(
     .WIDTH(10),
@@ -239,8 +293,8 @@ module cq_ctx #(
   ) u_qerr (
     .clk(clk),
     .clear(clear),
-    .push(|rerr_grant),
-    .push_data(lane_queue),
+    .push(qerr_push),
+    .push_data(qerr_push_queue),
     .pop(qerr_valid & qerr_ready),
     .head(qerr_queue),
     .occupied(qerr_occupied)
@@ -258,6 +312,7 @@ module cq_ctx #(
   wire [31:0] done_row;
   wire [3:0] done_ok;
   wire [67:0] done_value;
+  wire [239:0] done_address;
   wire [511:0] row_data;
 
   genvar b;
@@ -275,12 +330,12 @@ module cq_ctx #(
 
       assign want_cfg = cfg_request & (cfg_bank == b);
       assign want_lookup = lookup_request & (lookup_bank == b);
-      assign want_head = head_request & (doorbell_head[25:24] == b);
-      assign want_alloc = alloc_occupied[0] & ~clear & (alloc_q[9:8] == b);
+      assign want_head = head_request & (head_entry[25:24] == b);
+      assign want_alloc = alloc_waiting & (alloc_q[9:8] == b);
 
       always @* begin
         op_valid = 1'b1;
-        op_value = doorbell_head[15:0];
+        op_value = head_entry[15:0];
         if (sweep_valid) begin
           op_code = SWEEP;
           op_row = sweep_row;
@@ -292,7 +347,7 @@ module cq_ctx #(
           op_row = lookup_row;
         end else if (want_head) begin
           op_code = HEAD;
-          op_row = doorbell_head[23:16];
+          op_row = head_entry[23:16];
         end else begin
           op_code = ALLOC;
           op_row = alloc_q[7:0];
@@ -320,6 +375,7 @@ module cq_ctx #(
         .done_row(done_row[b*8 +: 8]),
         .done_ok(done_ok[b]),
         .done_value(done_value[b*17 +: 17]),
+        .done_address(done_address[b*60 +: 60]),
         .row_data(row_data[b*128 +: 128]),
         .bist_en(bist_en),
         .bist_ce(bist_ce),
@@ -348,8 +404,8 @@ module cq_ctx #(
 
   // results, at most one of each kind a cycle
   reg alloc_result_ok;
-  reg [59:0] alloc_result_base;
-  reg [16:0] alloc_value;
+  reg [59:0] alloc_result_address;
+  reg alloc_result_phase;
   reg [11:0] alloc_result_vector;
   reg [127:0] cfg_result;
   reg [11:0] lookup_vector;
@@ -368,8 +424,8 @@ module cq_ctx #(
     result_lookup = 1'b0;
     result_head = 1'b0;
     alloc_result_ok = 1'b0;
-    alloc_result_base = 60'd0;
-    alloc_value = 17'd0;
+    alloc_result_address = 60'd0;
+    alloc_result_phase = 1'b0;
     alloc_result_vector = 12'd0;
     cfg_result = 128'd0;
     lookup_vector = 12'd0;
@@ -386,8 +442,8 @@ module cq_ctx #(
       if (done_valid[k] & (code == ALLOC)) begin
         result_alloc = 1'b1;
         alloc_result_ok = done_ok[k];
-        alloc_result_base = row_data[k*128 + 4 +: 60];
-        alloc_value = done_value[k*17 +: 17];
+        alloc_result_address = done_address[k*60 +: 60];
+        alloc_result_phase = done_value[k*17 + 16];
         alloc_result_vector = row_data[k*128 + 104 +: 12];
       end
       if (done_valid[k] & ((code == CFG_READ) | (code == CFG_WRITE))) begin
@@ -409,13 +465,24 @@ module cq_ctx #(
     end
   end
 
-  assign alloc_done = result_alloc;
-  assign alloc_ok = alloc_result_ok;
-  assign alloc_base = alloc_result_base;
-  assign alloc_tail = alloc_value[15:0];
-  assign alloc_phase = alloc_value[16];
-  assign alloc_vector = alloc_result_vector[10:0];
-  assign alloc_ie = alloc_result_vector[11];
+  // slot results leave through flops, a cycle after the bank, since the route lies across the region
+  always @(posedge clk) begin
+    if (clear) begin
+      alloc_done <= 1'b0;
+    end else begin
+      alloc_done <= result_alloc;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (result_alloc) begin
+      alloc_ok <= alloc_result_ok;
+      alloc_address <= alloc_result_address;
+      alloc_phase <= alloc_result_phase;
+      alloc_vector <= alloc_result_vector[10:0];
+      alloc_ie <= alloc_result_vector[11];
+    end
+  end
 
   assign irq_push = result_lookup & lookup_vector[11];
   assign irq_push_function = lookup_function;
@@ -452,18 +519,58 @@ module cq_ctx #(
     end
   end
 
-  // a head doorbell returns what the host consumed, modulo the queue size
+  // a head doorbell returns what the host consumed, modulo the queue size, reckoned a cycle
+  // after the bank result and queued a cycle later
+  reg [15:0] head_result_old;
+  reg [15:0] head_result_new;
+  reg [4:0] head_result_size;
+  reg [9:0] head_result_q;
   wire [15:0] head_mask;
   wire [15:0] head_credit;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      head_result_valid <= 1'b0;
+    end else begin
+      head_result_valid <= result_head;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (result_head) begin
+      head_result_old <= head_old;
+      head_result_new <= head_new;
+      head_result_size <= head_size;
+      head_result_q <= head_done_q;
+    end
+  end
 
   genvar m;
   generate
     for (m = 0; m < 16; m = m + 1) begin : g_mask
-      assign head_mask[m] = (head_size > m);
+      assign head_mask[m] = (head_result_size > m);
     end
   endgenerate
 
-  assign head_credit = (head_new - head_old) & head_mask;
+  assign head_credit = (head_result_new - head_result_old) & head_mask;
+
+  reg [15:0] credit_result;
+  reg [9:0] credit_result_q;
+
+  always @(posedge clk) begin
+    if (clear) begin
+      credit_result_valid <= 1'b0;
+    end else begin
+      credit_result_valid <= head_result_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_result_valid) begin
+      credit_result <= head_credit;
+      credit_result_q <= head_result_q;
+    end
+  end
 
   message_fifo #(
     .WIDTH(27),
@@ -471,8 +578,8 @@ module cq_ctx #(
   ) u_credits (
     .clk(clk),
     .clear(clear),
-    .push(result_head & (head_credit != 16'd0)),
-    .push_data({head_done_q, 1'b0, head_credit}),
+    .push(credit_result_valid & (credit_result != 16'd0)),
+    .push_data({credit_result_q, 1'b0, credit_result}),
     .pop(credit_valid & credit_ready),
     .head({credit_queue, credit_count}),
     .occupied(credit_occupied)
@@ -480,7 +587,7 @@ module cq_ctx #(
 
   assign credit_valid = credit_occupied[0];
 
-  assign cq_idle = ~doorbell_occupied[0] & (head_flight == 2'd0) & ~credit_occupied[0]
-                 & ~lookup_busy & ~qerr_occupied[0];
+  assign cq_idle = ~doorbell_occupied[0] & ~head_waiting & (head_flight == 2'd0) & ~head_result_valid & ~credit_result_valid
+                 & ~credit_occupied[0] & ~lookup_busy & ~qerr_push & ~qerr_occupied[0];
 
 endmodule

@@ -15,6 +15,7 @@ module cq_ctx_bank (
   output reg [7:0] done_row,
   output reg done_ok,
   output reg [16:0] done_value,
+  output reg [59:0] done_address,
   output reg [127:0] row_data,
 
   input bist_en,
@@ -200,6 +201,7 @@ module cq_ctx_bank (
       done_row <= merge_row;
       done_ok <= slot_ok;
       done_value <= (merge_code == HEAD) ? {1'b0, head} : {current[102], tail};
+      done_address <= current[63:4] + {44'd0, tail};
       row_data <= merged;
     end
   end

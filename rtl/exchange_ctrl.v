@@ -130,6 +130,8 @@ module exchange_ctrl #(
   wire [11:0] xid_id;
   wire [LANES-1:0] rerr_request;
   wire [LANES*10-1:0] rerr_queue;
+  wire [LANES-1:0] rerr_done;
+  wire [LANES-1:0] rerr_valid;
   wire [LANES-1:0] rerr_grant;
   wire [LANES-1:0] dlv_ready;
   wire [LANES-1:0] dlv_last;
@@ -152,6 +154,8 @@ module exchange_ctrl #(
   wire [LANES-1:0] post_valid;
   wire [LANES*60-1:0] post_address;
   wire [LANES*128-1:0] post_data;
+  wire [LANES-1:0] post_done;
+  wire [LANES-1:0] post_ready;
   wire [LANES-1:0] post_take;
   wire [LANES-1:0] b_read;
   wire [LANES*22-1:0] b_tag;
@@ -213,7 +217,7 @@ module exchange_ctrl #(
         .xid_id(xid_id),
         .rerr_request(rerr_request[l]),
         .rerr_queue(rerr_queue[l*10 +: 10]),
-        .rerr_grant(rerr_grant[l]),
+        .rerr_grant(rerr_done[l]),
         .dlv_ready(dlv_ready[l]),
         .dlv_last(dlv_last[l]),
         .dlv_discard(dlv_discard[l]),
@@ -250,7 +254,7 @@ module exchange_ctrl #(
         .post_valid(post_valid[l]),
         .post_address(post_address[l*60 +: 60]),
         .post_data(post_data[l*128 +: 128]),
-        .post_take(post_take[l]),
+        .post_take(post_done[l]),
         .b_read(b_read[l]),
         .b_tag(b_tag[l*22 +: 22]),
         .b_pending(b_pending[l]),
@@ -265,6 +269,28 @@ module exchange_ctrl #(
         .bist_expect(bist_expect),
         .bist_clear(bist_clear),
         .bist_error(bist_error_lanes[l*3 + 2])
+      );
+
+      // the read-error report and the post offer reach the completion region through a register
+      // each way. The data stays in the source's flops until the grant returns.
+      request_hop u_rerr_hop (
+        .clk(clk),
+        .rst(rst),
+        .init_busy(init_busy),
+        .source_request(rerr_request[l]),
+        .source_done(rerr_done[l]),
+        .sink_valid(rerr_valid[l]),
+        .sink_grant(rerr_grant[l])
+      );
+
+      request_hop u_post_hop (
+        .clk(clk),
+        .rst(rst),
+        .init_busy(init_busy),
+        .source_request(post_valid[l]),
+        .source_done(post_done[l]),
+        .sink_valid(post_ready[l]),
+        .sink_grant(post_take[l])
       );
     end
   endgenerate
@@ -349,8 +375,7 @@ module exchange_ctrl #(
   wire alloc_ready;
   wire alloc_done;
   wire alloc_ok;
-  wire [59:0] alloc_base;
-  wire [15:0] alloc_tail;
+  wire [59:0] alloc_address;
   wire alloc_phase;
   wire [10:0] alloc_vector;
   wire alloc_ie;
@@ -383,8 +408,7 @@ module exchange_ctrl #(
     .alloc_ready(alloc_ready),
     .alloc_done(alloc_done),
     .alloc_ok(alloc_ok),
-    .alloc_base(alloc_base),
-    .alloc_tail(alloc_tail),
+    .alloc_address(alloc_address),
     .alloc_phase(alloc_phase),
     .alloc_vector(alloc_vector),
     .alloc_ie(alloc_ie),
@@ -419,7 +443,7 @@ module exchange_ctrl #(
     .rst(rst),
     .init_busy(init_busy),
     .scan_en(scan_en),
-    .post_valid(post_valid),
+    .post_valid(post_ready),
     .post_address(post_address),
     .post_data(post_data),
     .post_take(post_take),
@@ -485,8 +509,7 @@ module exchange_ctrl #(
     .alloc_ready(alloc_ready),
     .alloc_done(alloc_done),
     .alloc_ok(alloc_ok),
-    .alloc_base(alloc_base),
-    .alloc_tail(alloc_tail),
+    .alloc_address(alloc_address),
     .alloc_phase(alloc_phase),
     .alloc_vector(alloc_vector),
     .alloc_ie(alloc_ie),
@@ -498,7 +521,7 @@ module exchange_ctrl #(
     .credit_queue(credit_queue),
     .credit_count(credit_count),
     .credit_ready(credit_ready),
-    .rerr_request(rerr_request),
+    .rerr_request(rerr_valid),
     .rerr_queue(rerr_queue),
     .rerr_grant(rerr_grant),
     .timer_valid(timer_valid),

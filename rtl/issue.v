@@ -92,14 +92,15 @@ module issue #(
   assign fresh_valid = fetch_valid & fetch_ok;
   assign fresh_address = fetch_base + {42'd0, fetch_head};
 
-  // entries waiting for the read address channel, a lane slot or a read ID
-  reg [67:0] entry_data [0:2];
-  reg [1:0] entry_count;
+  // entries waiting for the read address channel, a lane slot or a read ID. All four grants in
+  // flight can come back from the head read while no lane slot or read ID is free, hence four places.
+  reg [67:0] entry_data [0:3];
+  reg [2:0] entry_count;
   wire entry_any;
   wire source_valid;
   wire [67:0] source;
 
-  assign entry_any = entry_count != 2'd0;
+  assign entry_any = entry_count != 3'd0;
   assign source_valid = entry_any | fresh_valid;
   assign source = entry_any ? entry_data[0] : {fresh_address, fetch_queue};
 
@@ -144,17 +145,38 @@ module issue #(
   reg [7:0] id_candidate;
   reg [7:0] id_first;
   reg tracker_empty;
+  reg [255:0] find_valid;
+  reg [2047:0] find_index;
+  integer level;
+  integer node;
 
   always @* begin
-    id_first = 8'd0;
     tracker_empty = 1'b1;
-    for (i = 255; i >= 0; i = i - 1) begin
-      if (id_free[i]) begin
-        id_first = i[7:0];
-      end else if (i % 4 != 3) begin
+    for (i = 0; i < 256; i = i + 1) begin
+      if (~id_free[i] & (i % 4 != 3)) begin
         tracker_empty = 1'b0;
       end
     end
+  end
+
+  // lowest free ID through eight levels of two-way picks, because a priority chain over 256 bits
+  // is too deep for the cycle
+  always @* begin
+    find_valid = id_free;
+    find_index = 2048'd0;
+    for (level = 0; level < 8; level = level + 1) begin
+      for (node = 0; node < 128; node = node + 1) begin
+        if (node < (128 >> level)) begin
+          if (find_valid[2 * node]) begin
+            find_index[node * 8 +: 8] = find_index[2 * node * 8 +: 8];
+          end else begin
+            find_index[node * 8 +: 8] = find_index[(2 * node + 1) * 8 +: 8] | (8'd1 << level);
+          end
+          find_valid[node] = find_valid[2 * node] | find_valid[2 * node + 1];
+        end
+      end
+    end
+    id_first = find_index[7:0];
   end
 
   // allocations are two cycles apart so that the candidate has seen the last one
@@ -173,18 +195,18 @@ module issue #(
 
   always @(posedge clk) begin
     if (rst) begin
-      entry_count <= 2'd0;
+      entry_count <= 3'd0;
     end else begin
-      entry_count <= entry_count + {1'b0, entry_push} - {1'b0, entry_pop};
+      entry_count <= entry_count + {2'd0, entry_push} - {2'd0, entry_pop};
     end
   end
 
   // the oldest entry is in entry 0
   always @(posedge clk) begin
-    for (i = 0; i < 3; i = i + 1) begin
-      if (entry_push & ({30'd0, entry_count} == i + {31'd0, entry_pop})) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (entry_push & ({29'd0, entry_count} == i + {31'd0, entry_pop})) begin
         entry_data[i] <= {fresh_address, fetch_queue};
-      end else if (entry_pop & (i != 2)) begin
+      end else if (entry_pop & (i != 3)) begin
         entry_data[i] <= entry_data[i + 1];
       end
     end

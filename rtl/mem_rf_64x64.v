@@ -26,6 +26,10 @@ module mem_rf_64x64 (
   wire [63:0] macro_wdata;
   wire [63:0] macro_wmask;
   reg bist_read;
+  reg compare_valid;
+  reg compare_expect;
+  reg read_any_one;
+  reg read_all_ones;
   wire bist_mismatch;
 
   // collar mux in front of the macro pins
@@ -50,16 +54,27 @@ module mem_rf_64x64 (
   );
 
   // read compare
+  // the reductions of the read data and the expect value are registered first and the flag
+  // follows a cycle later, which keeps the macro output and the broadcast net off its path
   always @(posedge clk) begin
     bist_read <= bist_en & bist_hit & ~bist_we;
+    compare_valid <= bist_check & bist_read;
+    compare_expect <= bist_expect;
   end
 
-  assign bist_mismatch = |(rdata ^ {64{bist_expect}});
+  always @(posedge clk) begin
+    if (bist_read) begin
+      read_any_one <= |rdata;
+      read_all_ones <= &rdata;
+    end
+  end
+
+  assign bist_mismatch = compare_expect ? ~read_all_ones : read_any_one;
 
   always @(posedge clk) begin
     if (bist_clear) begin
       bist_error <= 1'b0;
-    end else if (bist_check & bist_read & bist_mismatch) begin
+    end else if (compare_valid & bist_mismatch) begin
       bist_error <= 1'b1;
     end
   end

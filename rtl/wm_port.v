@@ -135,63 +135,116 @@ module wm_port #(
   assign wm_wstrb = {{16{write_strobe[1]}}, {16{write_strobe[0]}}};
   assign wm_wlast = 1'b1;
 
-  // write responses read the queue tag back from the lane's staging row
+  // write responses are counted per lane and read back in order within each lane, with their
+  // error flags in a ring as deep as the lane's staging. A lane never has more responses waiting
+  // than writes in flight, which keeps wm_bready high outside the clear.
+  reg [LANES*5-1:0] response_count;
+  reg [LANES*4-1:0] response_in;
+  reg [LANES*4-1:0] response_out;
+  reg [LANES*16-1:0] response_error;
+  reg [LANES-1:0] response_ready;
+  reg [LANES-1:0] response_stray;
+  wire [LANES-1:0] response_pick;
   wire response_push;
-  wire [1:0] response_occupied;
-  wire [1:0] response_after_pop;
-  wire [4:0] response_head;
-  wire [2:0] response_lane;
-  wire response_known;
-  wire response_pop;
-  wire [LANES-1:0] response_match;
+  reg response_valid;
+  reg [2:0] response_id;
+  reg response_bad;
   wire tag_go;
   reg tag_pending;
   reg tag_error;
   reg [2:0] tag_lane;
+  reg [2:0] picked_response_lane;
+  reg picked_response_error;
   wire [1:0] request_occupied;
   wire [22:0] request_head;
   wire [2:0] request_claims;
   reg [21:0] selected_tag;
 
-  assign response_push = wm_bvalid & wm_bready;
-  assign response_lane = response_head[4:2];
-  assign response_after_pop = response_pop ? {1'b0, response_occupied[1]} : response_occupied;
+  // the response is taken into flops at the pin before it is counted
+  always @(posedge clk) begin
+    if (clear) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= wm_bvalid & wm_bready;
+    end
+  end
 
-  message_fifo #(
-    .WIDTH(5),
-    .DEPTH(2)
-  ) u_responses (
-    .clk(clk),
-    .clear(clear),
-    .push(response_push),
-    .push_data({wm_bid, wm_bresp}),
-    .pop(response_pop),
-    .head(response_head),
-    .occupied(response_occupied)
-  );
+  always @(posedge clk) begin
+    response_id <= wm_bid;
+    response_bad <= (wm_bresp != 2'd0);
+  end
+
+  assign response_push = response_valid;
 
   always @(posedge clk) begin
     if (clear) begin
       wm_bready <= 1'b0;
     end else begin
-      wm_bready <= ~(response_after_pop[1] | (response_push & response_after_pop[0]));
+      wm_bready <= 1'b1;
+    end
+  end
+
+  // a response for a lane with no write outstanding is dropped
+  always @* begin
+    for (l = 0; l < LANES; l = l + 1) begin
+      response_ready[l] = (response_count[l*5 +: 5] != 5'd0) & b_pending[l] & ~b_waiting[l];
+      response_stray[l] = (response_count[l*5 +: 5] != 5'd0) & ~b_pending[l];
     end
   end
 
   assign request_claims = {2'd0, tag_pending} + {2'd0, request_occupied[0]} + {2'd0, request_occupied[1]};
-  assign tag_go = response_occupied[0] & response_known & ~(|(response_match & b_waiting)) & (request_claims < 3'd2);
-  assign response_pop = tag_go | (response_occupied[0] & ~response_known);
+  assign tag_go = (|response_ready) & (request_claims < 3'd2);
 
-  genvar k;
-  generate
-    for (k = 0; k < LANES; k = k + 1) begin : g_read
-      assign response_match[k] = (response_lane == k);
-      assign b_read[k] = tag_go & response_match[k];
+  lane_arbiter #(
+    .WIDTH(LANES)
+  ) u_response_arbiter (
+    .clk(clk),
+    .rst(clear),
+    .request(response_ready),
+    .advance(tag_go),
+    .grant(response_pick)
+  );
+
+  assign b_read = response_pick & {LANES{tag_go}};
+
+  always @* begin
+    picked_response_lane = 3'd0;
+    picked_response_error = 1'b0;
+    for (l = 0; l < LANES; l = l + 1) begin
+      if (response_pick[l]) begin
+        picked_response_lane = l[2:0];
+        picked_response_error = response_error[l*16 + {28'd0, response_out[l*4 +: 4]}];
+      end
     end
-  endgenerate
+  end
 
-  // a response for a lane with no write outstanding is dropped
-  assign response_known = |(response_match & b_pending);
+  always @(posedge clk) begin
+    if (clear) begin
+      response_count <= {(LANES*5){1'b0}};
+      response_in <= {(LANES*4){1'b0}};
+      response_out <= {(LANES*4){1'b0}};
+    end else begin
+      for (l = 0; l < LANES; l = l + 1) begin
+        response_count[l*5 +: 5] <= response_count[l*5 +: 5]
+                                    + {4'd0, response_push & (response_id == l[2:0]) & (response_count[l*5 +: 5] != 5'd16)}
+                                    - {4'd0, b_read[l] | response_stray[l]};
+        if (response_push & (response_id == l[2:0]) & (response_count[l*5 +: 5] != 5'd16)) begin
+          response_in[l*4 +: 4] <= response_in[l*4 +: 4] + 4'd1;
+        end
+        if (b_read[l] | response_stray[l]) begin
+          response_out[l*4 +: 4] <= response_out[l*4 +: 4] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (l = 0; l < LANES; l = l + 1) begin
+      if (response_push & (response_id == l[2:0]) & (response_count[l*5 +: 5] != 5'd16)) begin
+        response_error[l*16 + {28'd0, response_in[l*4 +: 4]}] <= response_bad;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (clear) begin
@@ -199,14 +252,14 @@ module wm_port #(
       ev_berr <= 1'b0;
     end else begin
       tag_pending <= tag_go;
-      ev_berr <= tag_go & (response_head[1:0] != 2'd0);
+      ev_berr <= tag_go & picked_response_error;
     end
   end
 
   always @(posedge clk) begin
     if (tag_go) begin
-      tag_lane <= response_lane;
-      tag_error <= (response_head[1:0] != 2'd0);
+      tag_lane <= picked_response_lane;
+      tag_error <= picked_response_error;
     end
   end
 
@@ -239,6 +292,6 @@ module wm_port #(
   assign mod_ie = request_head[21];
   assign berr_queue = request_head[9:0];
 
-  assign wm_idle = ~wm_awvalid & ~wm_wvalid & ~response_occupied[0] & ~tag_pending & ~request_occupied[0];
+  assign wm_idle = ~wm_awvalid & ~wm_wvalid & ~response_valid & (response_count == {(LANES*5){1'b0}}) & ~tag_pending & ~request_occupied[0];
 
 endmodule
