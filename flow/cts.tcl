@@ -148,14 +148,16 @@ estimate_parasitics -placement
 set tree_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
 # timing repair, setup at the slow corner and hold at both
-# Hold and the electrical limits are repaired with the scan enable free and with hold
-# checked across the shift clocks, so that the shift paths get their buffers too. Setup is
-# left to the shift mode there, since in the functional view a chain that starts on an
-# hclk register would read as a crossing.
+# Hold is repaired with the scan enable free and with hold checked across the shift
+# clocks, so that the shift paths get their buffers too. Setup is left to the shift mode
+# there, since in the functional view a chain that starts on an hclk register would read as
+# a crossing. The electrical limits are repaired with the collar select free as well, since
+# a net held constant in one mode has no slew there and still switches in the other.
 repair_each_mode -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
 repair_each_mode -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement

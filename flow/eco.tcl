@@ -27,14 +27,18 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the routed design
+# Setup is repaired again after hold, because hold buffers on the BIST paths into the
+# macros also lengthen their setup paths.
 global_route -start_incremental
 repair_each_mode -setup -setup_margin 0
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
+unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 repair_each_mode -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+repair_each_mode -setup -setup_margin 0
 detailed_placement
 
 # wires of every net on a new, resized or moved cell are taken out and routed again

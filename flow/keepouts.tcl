@@ -2,6 +2,9 @@
 # A soft blockage keeps the global placer out of it, so that the channel stays routable,
 # while legalization and the later repairs may still put cells next to the pins. A partial
 # blockage would fail the placement check over the tap cells in the channel rows.
+# The masters in hard_channel_masters keep their half channel free of cells beyond the row
+# ends and their tap cells, because their supply pins start 48 nm from the pin edge and the
+# router needs room to reach every pin from outside on M4.
 set pin_halo [expr {$channel / 2}]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -19,4 +22,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         north { set region [list $x0 $y1 $x1 [expr {$y1 + $pin_halo}]] }
     }
     create_blockage -region $region -soft
+    if {[[$inst getMaster] getName] ni $hard_channel_masters} {
+        continue
+    }
+    switch [pin_edge $inst] {
+        west  { set region [list [expr {$x0 - $pin_halo}] $y0 [expr {$x0 - $row_end_keep}] $y1] }
+        east  { set region [list [expr {$x1 + $row_end_keep}] $y0 [expr {$x1 + $pin_halo}] $y1] }
+        south { set region [list $x0 [expr {$y0 - $pin_halo}] $x1 [expr {$y0 - $row_end_keep}]] }
+        north { set region [list $x0 [expr {$y1 + $row_end_keep}] $x1 [expr {$y1 + $pin_halo}]] }
+    }
+    create_blockage -region $region
 }

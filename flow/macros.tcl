@@ -78,7 +78,9 @@ set x [plan_pair fetch {*}[lrange $banks 2 3] 0.0 [expr {$core_height - $bank_he
 set band_points(fetch) [list $x]
 
 # fetch control: doorbell FIFOs, function state and tracker stacked down from the north edge
-# in one column around a shared channel, the doorbell pair next to the db_ pins
+# in one column around a shared channel, the doorbell pair next to the db_ pins. Both
+# function-state macros face east: a fakeregfile_128x64 has its M4 supply pins 48 nm from its
+# pin edge, and turned to face west (R0) the router leaves end-of-line markers at every pin.
 set small [concat [dict get $roles doorbell_fifo] [dict get $roles function_state] [dict get $roles tracker]]
 set widest [tcl::mathfunc::max {*}[lmap inst $small {width_of $inst}]]
 set middle [expr {$x + $halo_closed + $widest + $channel / 2}]
@@ -88,42 +90,28 @@ foreach role {doorbell_fifo function_state tracker} {
     set y [expr {$y - [height_of $west_inst]}]
     lappend macro_plan $west_inst fetch [expr {$middle - $channel / 2 - [width_of $west_inst]}] $y east
     if {$east_inst ne ""} {
-        lappend macro_plan $east_inst fetch [expr {$middle + $channel / 2}] $y west
+        set facing [expr {$role eq "function_state" ? "east" : "west"}]
+        lappend macro_plan $east_inst fetch [expr {$middle + $channel / 2}] $y $facing
     }
     set y [expr {$y - 2 * $halo_closed}]
 }
-set packing_length(fetch) [expr {$middle + $channel / 2 + $widest + $halo_closed}]
+set packing_length(fetch) [expr {$middle + $channel + $widest}]
 
-# lanes: two lanes to a column, each lane's entry buffers facing across the lane's own
-# channel, the lower lane on the south edge and the upper one on the north edge, with a
-# logic band before every column
+# lanes: one column a lane, its entry buffers facing across the lane's own channel over a
+# delivery band on the south edge and its staging macro on the north edge at the east side,
+# so that an east-west band free of macros runs through every column and the wqe_ pins have
+# the whole south edge; a logic band before every column
 set x 0.0
 set band_points(lanes) {}
-foreach {lower upper} [dict keys $lanes] {
+dict for {lane pair} $lanes {
     lappend band_points(lanes) $x
-    set pair [dict get $lanes $lower]
-    set right [plan_pair lanes {*}$pair $x 0.0]
-    if {$upper ne ""} {
-        set pair [dict get $lanes $upper]
-        plan_pair lanes {*}$pair $x [expr {$core_height - [height_of [lindex $pair 0]]}]
-    }
+    set right [plan_pair lanes {*}$pair $x $lane_south_band]
+    set buffer [lindex [dict get $staging $lane] 0]
+    lappend macro_plan $buffer lanes [expr {$right - $halo_closed - [width_of $buffer]}] \
+        [expr {$core_height - [height_of $buffer]}] west
     set x $right
 }
-
-# lanes: staging macros in facing pairs stacked down from the north edge at the east end,
-# next to the completion region, with free rows under them
-set buffers [lmap lane [dict keys $staging] {lindex [dict get $staging $lane] 0}]
-set y $core_height
-foreach {west_inst east_inst} $buffers {
-    set y [expr {$y - [height_of $west_inst]}]
-    if {$east_inst ne ""} {
-        set right [plan_pair lanes $west_inst $east_inst $x $y]
-    } else {
-        lappend macro_plan $west_inst lanes [expr {$x + $halo_closed}] $y east
-    }
-    set y [expr {$y - 2 * $halo_closed}]
-}
-set packing_length(lanes) $right
+set packing_length(lanes) $x
 
 # completion: exchange-ID banks standing full height, facing across their shared channel,
 # next to the lanes that allocate from them
@@ -163,17 +151,29 @@ foreach region {west fetch lanes completion} {
 }
 
 # core width from the utilization target, then each region's length: its packing, or more
-# where its free area must grow to hold its share of the logic at the target
+# where its free area must grow to hold its share of the logic at the target. Where the
+# packings leave less than that, every region's band shrinks in the same proportion.
 set logic [logic_area]
 set logic_total [expr {[dict get $logic cells] + [dict get $logic scan_swap]}]
 set needed [expr {$logic_total * 100.0 / $target_utilization}]
 set core_width [expr {ceil(($halo_total + $needed) / $core_height / $width_step - 1e-6) * $width_step}]
+set packing_total 0.0
+set wanted_total 0.0
+foreach region {west fetch lanes completion} {
+    set share [expr {[dict get $logic_share $region] / 100.0}]
+    set wanted($region) [expr {max(($halo_area($region) + $share * $needed) / $core_height, $packing_length($region))}]
+    set packing_total [expr {$packing_total + $packing_length($region)}]
+    set wanted_total [expr {$wanted_total + $wanted($region)}]
+}
+if {$packing_total > $core_width} {
+    error [format "packings of %.2f um exceed the core width of %.2f um" $packing_total $core_width]
+}
+set scale [expr {min(1.0, ($core_width - $packing_total) / ($wanted_total - $packing_total))}]
 set left 0.0
 foreach region {west fetch lanes} {
-    set share [expr {[dict get $logic_share $region] / 100.0}]
-    set length [expr {($halo_area($region) + $share * $needed) / $core_height}]
-    set length [expr {max($length, $packing_length($region))}]
-    set region_length($region) [expr {ceil($length / $width_step - 1e-6) * $width_step}]
+    set length [expr {$packing_length($region) + $scale * ($wanted($region) - $packing_length($region))}]
+    set region_length($region) [expr {floor($length / $width_step + 1e-6) * $width_step}]
+    set region_length($region) [expr {max($region_length($region), $packing_length($region))}]
     set region_left($region) $left
     set left [expr {$left + $region_length($region)}]
 }

@@ -29,6 +29,7 @@ repair_each_mode -setup -setup_margin 0
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
 repair_each_mode -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

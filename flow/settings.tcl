@@ -19,6 +19,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* ICGx2* ICGx3* ICGx4
 set core_margin 2.16
 set row_height 0.27
 set width_step 0.54
+set lane_south_band 14.04
+set hard_channel_masters {fakeregfile_128x64}
+set row_end_keep 1.5
 set halo_closed 1.0
 set channel 12.0
 set target_utilization 63.0
