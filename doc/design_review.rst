@@ -7,9 +7,13 @@ alone. The review worked concrete cases through the plan by reading and
 arithmetic and kept only faults it could show with a failing case (R1 to
 R12). A second review of the fixed plan added four cases (C1 to C4). The first
 routing trial then showed that no macro of the kit can lie (L1), which
-changed the floorplan and was reviewed in the same way. Every fix below is
-part of the Farsund-WQS Specification, and each finding is covered by a
-testbench run, a protocol model or a flow run.
+changed the floorplan and was reviewed in the same way, and a later global
+route showed that two lanes stacked in one column leave too few east-west
+tracks (L2). Every fix below is part of the Farsund-WQS Specification, and
+each finding is covered by a testbench run, a protocol model or a flow run.
+Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
+workload, ordering, errors and resets also pass with seeds 2 and 3. Flow
+runs are named as in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,9 @@ testbench run, a protocol model or a flow run.
        as halo, outline from the 63% rule with those halos, region lengths in
        the specification. The lying exchange-ID banks of this fix were later
        given up (L1).
-     - floorplan run, placement check
+     - In run P2 the floorplan check passes on the floorplan (109 items)
+       and after placement (115 items). Run R11 routes the standing packing
+       with no DRC marker.
    * - R2
      - high
      - Grants come every other cycle. A doorbell whose pending bit lands just
@@ -38,7 +44,8 @@ testbench run, a protocol model or a flow run.
        cycle 13.
      - Pending bit set in the merge cycle, one-cycle address add, budget of
        11 cycles plus 1 for the frame phase.
-     - latency (both frame phases)
+     - latency (both frame phases) passes, with doorbell to AR in 11
+       cycles and grants to one function 2 cycles apart.
    * - R3
      - high
      - A tail doorbell and a head read update one SQ row as separate
@@ -48,7 +55,8 @@ testbench run, a protocol model or a flow run.
      - One port controller per bank with an in-flight table that forwards
        the merged row, head written in the read-data cycle, pending bit
        cleared from the forwarded compare.
-     - ordering, protocol models
+     - ordering and the protocol models pass, and the models catch the
+       forwarding faults.
    * - R4
      - high
      - The context macros have no write mask. One busy queue with a doorbell
@@ -57,8 +65,9 @@ testbench run, a protocol model or a flow run.
      - Write-back cache of eight queues in each SQ context bank, banks
        chosen by function XOR queue bits, bank loads at four and six lanes
        derived in the specification.
-     - ordering (one hot queue, one doorbell per entry, at least 300
-       entries per 1,000 cycles), workload
+     - ordering passes with 388 entries per 1,000 cycles for one hot
+       queue with a doorbell per entry (at least 300), and workload passes
+       with 347.
    * - R5
      - high
      - Entries of one queue go to two lanes. Both posting units read tail 7
@@ -68,7 +77,8 @@ testbench run, a protocol model or a flow run.
      - CQ slot allocated once, in ``cpl_route``, through the CQ controller
        that also serves head doorbells and AHB. One serialized moderation
        updater.
-     - ordering, workload (every posted entry checked)
+     - ordering and workload (every posted entry checked) pass, and the
+       protocol models catch the slot-per-lane fault.
    * - R6
      - high
      - One guest stops consuming completions. Its full CQ blocks the head of
@@ -77,7 +87,8 @@ testbench run, a protocol model or a flow run.
      - Completion credit per queue pair in the SQ context, room ANDed with
        pending so that a fetch needs a free CQ slot. A completion that still
        finds its CQ full is dropped and counted.
-     - errors
+     - errors passes, with 409 entries per 1,000 cycles while one guest is
+       stalled.
    * - R7
      - high
      - A 64 KB charge against a 4 KB quantum clears the credit bit, and only a
@@ -87,7 +98,7 @@ testbench run, a protocol model or a flow run.
      - Rounds-to-wait count per function, set at each charge and counted down
        at round advances. A grant whose replenished deficit is not positive
        is void.
-     - ordering (bandwidth shares), protocol models
+     - ordering (bandwidth shares) and the protocol models pass.
    * - R8
      - high
      - One read per entry and a 64-row tracker allow 64 reads in flight, so
@@ -95,8 +106,8 @@ testbench run, a protocol model or a flow run.
        latency. A host read through PCIe takes 500 cycles or more.
      - Three tracker records per row by write mask (192 reads, 8-bit ARID).
        The specification derives the latency the rate holds at.
-     - workload (500 cycles of read latency), errors (192 reads in flight
-       at 3,000 cycles)
+     - workload (500 cycles of read latency) and errors (192 reads in
+       flight at 3,000 cycles) pass.
    * - R9
      - high
      - A read error leaves its entry undeliverable and its outstanding count
@@ -107,7 +118,7 @@ testbench run, a protocol model or a flow run.
        count and the credit, charges 1 unit, disables the SQ and raises the
        error status and interrupt. A write error stops the CQ and skips
        moderation.
-     - errors
+     - errors passes.
    * - R10
      - high
      - A core reset alone in mid-traffic leaves an accepted AW without its W,
@@ -116,7 +127,7 @@ testbench run, a protocol model or a flow run.
      - Core reset alone only after quiesce and idle, or together with the
        neighbours' interfaces. R beats without a record and completions of
        unallocated IDs are dropped and counted.
-     - resets, errors, review
+     - resets, errors and review pass.
    * - R11
      - high
      - BIST leaves a background pattern in every macro and no reset follows.
@@ -125,8 +136,9 @@ testbench run, a protocol model or a flow run.
      - Initialization sweep after the core reset and after ``bist_en``
        falls, ready outputs low until it ends, its length and the first
        accepting cycle in the specification.
-     - bist (traffic after BIST without a reset), four-state check after
-       reset
+     - bist (traffic after BIST without a reset) passes with all 31
+       macros passed, and the four-state check finds no control output
+       unknown after reset.
    * - R12
      - medium
      - At six lanes the function-state side streams and the exchange-ID
@@ -147,7 +159,8 @@ testbench run, a protocol model or a flow run.
      - Queue picked from pending AND room per queue. ``issue`` voids a grant
        that reads zero credit, with updates in flight merged, and leaves the
        head where it is.
-     - review, protocol models
+     - review and the protocol models pass, and both models catch the
+       pick and second-grant faults.
    * - C2
      - high
      - After a permitted core reset an exchange still open in the FC engine
@@ -156,7 +169,7 @@ testbench run, a protocol model or a flow run.
      - Idle only when the entry buffers, the delivery link and staging are
        empty and every exchange ID has returned. Otherwise the FC engine must
        be reset with the core.
-     - review, resets, protocol models
+     - review, resets and the protocol models pass.
    * - C3
      - high
      - A core reset between the two beats of a doorbell makes the next value
@@ -164,7 +177,7 @@ testbench run, a protocol model or a flow run.
      - Quiesce holds ``db_ready`` low after a complete pair before idle
        sets. In the reset together with the neighbours the doorbell sender
        is reset as well.
-     - review, resets, protocol models
+     - review, resets and the protocol models pass.
    * - C4
      - high
      - A void grant's outstanding count is to be returned in the function's
@@ -174,7 +187,10 @@ testbench run, a protocol model or a flow run.
        when a return becomes owed, and a return kept for every void grant in
        flight (an owed bit per function, and a further void of that function
        returned through the side stream).
-     - review, protocol models
+     - review and the protocol models pass. The models keep a two-bit
+       owed count drained in free side-stream slots, which is not the RTL's
+       scheme, and a rerun of the pipeline model with the RTL's scheme is
+       still to be made.
    * - L1
      - high
      - The kit's SRAM macros have their signal pins on M4 along one edge,
@@ -185,6 +201,19 @@ testbench run, a protocol model or a flow run.
        set by the standing 2048x39 macro, the length by the 63% rule and the
        packing. The 4:1 outline and the lying 2048x39 macros of the
        requirements are not met, and the specification says so.
-     - floorplan run with the router's pin access check, placement check
-
-**Pending:** the results of the covering runs.
+     - In run R1 detailed routing stops with DRT-0073 on all 1,552 pins
+       of the ten lying macros. In run P2 pin access finds an access point
+       for every one of the 3,818 macro pins, and the floorplan and
+       placement checks pass. Run R11 routes with no DRC marker.
+   * - L2
+     - high
+     - Two lanes' entry buffers stacked in one column make a macro column
+       of the full core height, over which only M6 carries east-west wires.
+       Global routing stops with GRT-0116, because 4,332 nets must cross
+       the first lane column, which offers 3,980 tracks.
+     - One lane a column, with its entry buffers over a 14.04 um delivery
+       band on the south edge and its staging macro on the north edge, so
+       that an east-west band free of macros runs through every lane
+       column.
+     - Global routing passes in runs R10 and R11, and run R11 routes with
+       no overflow and no DRC marker.

@@ -90,7 +90,7 @@ cells, which is 4.
      - accepted range
 
 The counts come from one RTL snapshot synthesized at each lane count. Later
-RTL at four lanes gave 82,643 cells.
+RTL at four lanes gave between 82,643 and 84,335 cells.
 
 Targets
 -------
@@ -725,22 +725,24 @@ is known only when the entry has arrived, the charge comes from the lane on
 the side stream some time after the grant.
 
 The deficit is replenished lazily from the arbiter round. A round ends each
-time the rotating pick wraps past the top of the function range, and also
-when no function is eligible while some wait for rounds. The grant's check
-adds one quantum for every round since the last round stored in B and
-requires a positive result, and otherwise the grant is void. A charge applies
-the same replenishment, caps the result at one quantum, subtracts the charge
-and stores the current round as the last round. A charge that leaves the
-deficit at or below zero sets the function's rounds-to-wait count in flops to
-the rounds needed to bring it above zero, (quantum - deficit) / quantum
-rounded down, saturating at 15. The function is not eligible while its count
-is nonzero, and every round end decrements the nonzero counts. A debt too
-deep for 15 rounds makes the next grant void, which sets the count again to
-the rounds still missing. Over many rounds with every function backlogged,
-the bytes fetched for each function approach the ratio of the quanta. A
-charge arrives only after the read latency, so a turn overshoots its quantum
-by the entries already in flight, which the quota bounds, and shares over a
-few rounds deviate from the quanta by that much.
+time the rotating pick wraps past the top of the function range, and also when
+no function is eligible while some wait for rounds. The grant's check adds one
+quantum for every round since the last round stored in B and requires a
+positive result, and otherwise the grant is void. A charge applies the same
+replenishment, caps the result at one quantum, subtracts the charge and stores
+the current round as the last round. A charge that leaves the deficit at or
+below zero sets the function's rounds-to-wait count in flops to the rounds
+needed to bring it above zero, (quantum - deficit) / quantum rounded down,
+saturating at 15. The function is not eligible while its count is nonzero, and
+every round end decrements the nonzero counts. A debt too deep for 15 rounds
+makes the next grant void, which sets the count again to the rounds still
+missing. A charge arrives only after the read latency, so a turn can overshoot
+its quantum by the entries already in flight, which the quota bounds. Over any
+run of R rounds in which a function stays backlogged and neither its quota nor
+its completion credit holds it back, the units charged to it therefore differ
+from R times its quantum by no more than one quantum plus the charges of the
+entries it can have in flight (at most its quota of them), and over many
+rounds the shares of backlogged functions approach the ratio of their quanta.
 
 The quota limits the exchanges in flight per function. A grant increments
 the outstanding count, and a completion, a void grant and a read error each
@@ -1078,10 +1080,11 @@ depth, one operation a cycle, so the completion group sets the run length at
 20,480 cycles plus about ten for start and finish. ``bist_done`` rises when
 every group has finished. Each controller is placed in a 10 x 10 um region
 at the middle of its group's pin channels, moved to the nearest free rows
-where that middle falls on a macro. In the placement runs of the first
-floorplan the farthest collar of a group lay 52 to 118 um from its
-controller. **Pending:** the distances in the floorplan with every macro
-standing.
+where that middle falls on a macro. In the placement of run P2 (runs are
+named as in *Runs*) the farthest collar of a group lay 47 to 121 um from its
+controller (fetch 103.5, lanes 0 and 1 121.2, lanes 2 and 3 46.8,
+completion 66.6 um). For the packing of one lane a column the collar check
+on the final layout of run R11 gives these distances.
 
 
 Floorplan
@@ -1095,19 +1098,24 @@ engine to the south, so its long edges face north and south, and the AHB,
 test and BIST ports go west. The requirements also ask for a 4:1 outline with
 the two 2048x39 macros lying along the long axis. Neither can be met in this
 kit. Every signal pin of the kit's SRAM macros is a small M4 shape on one
-edge, under an M4 obstruction that covers the whole macro. Turned by 90
-degrees the pins sit on a horizontal edge, where no via reaches them without
-touching the obstruction or breaking the M4 width rule, so detailed routing
-stops at pin access on every pin of a lying macro. Every macro therefore
-stands (R0 or MY) with its pin edge facing a channel. A standing 2048x39
-macro is 166.6 um tall, and a 4:1 outline of that height would be about
-690 um long and about 20% used.
+edge, under an M4 obstruction that covers the whole macro. Standing (R0 or
+MY), that edge is vertical and each pin leaves by a horizontal M4 wire, the
+preferred direction of M4. Turned by 90 degrees the pins sit on a horizontal
+edge, where the wire runs along the obstruction and the via to M5 lands on
+it, so the router finds no legal access and stops at pin access on every pin
+of a lying macro. Every macro therefore stands, the register files included,
+so that one power grid and one pin-access pattern serve all. A 4:1 outline
+tall enough for a standing 2048x39 macro would be about 690 um long and
+about 20% used.
 
-The outline therefore keeps the 63% utilization rule, the long edges north
-and south with their pins, and the order of the regions from west to east.
-The core height is set by the standing exchange-ID banks with their closed
-halos, at least 166.6 + 2 x 1.0 = 168.6 um. The core length follows from the
-63% rule and is never shorter than the packing of the regions.
+The outline keeps the 63% utilization rule, the long edges north and south
+with their pins, and the order of the regions from west to east. The core
+height is set by the tallest macro. The 2048x39 macro is 166.60 um tall and
+needs 168.60 um with a closed halo above and below, which is 625 rows of
+0.27 um, so the core is 168.75 um tall. Two stacked 256x128 banks
+(2 x 84.00 um) also fill that height. The core width then holds the standard
+cells at 63% of the area that the macros and their halos leave, which makes
+the outline about 2.4 to 1.
 
 Every macro has all its signal pins on one edge, on M4. That edge faces a
 channel and the other three edges are closed.
@@ -1125,139 +1133,267 @@ channel and the other three edges are closed.
    * - pin
      - 6.0 um
      - soft placement blockage over the half channel
+   * - pin of a ``fakeregfile_128x64``
+     - 6.0 um
+     - soft placement blockage over the half channel, and a hard one from
+       1.5 um beyond the pin edge
 
-Two macros that face each other share one 12.0 um channel. It carries the
-pin escapes of a facing pair of 256x128 macros (up to 532 pins on its 250 M5
-tracks, with M7 and the routes over the macros taking the rest) and keeps
-room for the hold buffers that the macro inputs need, about five per input.
+Two macros that face each other share one 12.0 um channel, which carries the
+pin escapes and keeps room for the hold buffers that the macro inputs need.
 The soft blockage keeps global placement out of the channel, while
-legalization and later repairs may still place cells there. The two
-function-state macros both face east, because the supply pins of
-``fakeregfile_128x64`` start 48 nm from its pin edge and a west-facing copy
-leaves spacing faults against them.
+legalization and later repairs may still place cells there (collar muxes and
+hold buffers). Where two 84 um macros stand one above the other, 0.72 um is
+left between them once the pins are on their tracks, less than two closed
+halos. This is accepted because no row fits there, and run R11 routed it
+without a DRC marker.
+
+The supply pins of ``fakeregfile_128x64`` start 48 nm from its pin edge, so
+both function-state macros face east, and their half channels are kept free
+of cells beyond the row ends, which leaves the router room to reach every pin
+on M4. A west-facing copy left 313 M4 end-of-line and spacing markers against
+its own supply pins in run R2, and both copies facing east routed clean in
+run R3. On the derived outline, cells placed in the half channel of these
+macros still left 780 M4 markers at their pin edges in run R10. A hard
+blockage over that half channel keeps it free, and run R11 routed with none.
+The blockage starts 1.5 um beyond the pin edge, because the row-end tap cells
+stand in the first 1.5 um and fail the placement check under a blockage.
 
 The utilization is the standard-cell area over the core area less the area
 of the macros with their halos. The standard-cell area is taken after the
 scan swap, because that netlist fills the rows, and taps and end caps are
-not counted.
+not counted. The floorplan stage finds the macros and cells by query and
+derives the outline on every run, until the outline is frozen with the RTL.
 
-.. list-table:: Outline derivation
+.. list-table:: Outline derivation in run P2 (netlist of 84,335 cells, ``LANES`` = 4)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 62 38
 
    * - Quantity
-     - Estimate
-     - Floorplan
-   * - standard cells to place after the scan swap, A (82,643 cells)
-     - about 13,000 um2
-     - pending
-   * - macros with halos, M
-     - about 48,400 um2
-     - pending
+     - Value
+   * - standard cells at synthesis
+     - 11,923.6 um2
+   * - scan swap of 20,322 flops
+     - 1,481.5 um2
+   * - standard cells to place, A
+     - 13,405.1 um2
+   * - the 31 macros
+     - 32,586.6 um2
+   * - macros with halos and pin channels, clipped to the rows, M
+     - 47,742.9 um2
    * - core area needed, M + A / 0.63
-     - about 69,100 um2
-     - pending
+     - 69,020.8 um2
    * - core height
-     - 168.6 um
-     - pending
-   * - core length from the 63% rule
-     - about 410 um
-     - pending
-   * - core length needed by the packing
-     - pending
-     - pending
-   * - utilization
-     - 63%
-     - pending
+     - 168.75 um
+   * - core width, 69,020.8 / 168.75 = 409.02 um on a 0.54 um step
+     - 409.32 um
+   * - die, 2.16 um beyond the core on every side
+     - 413.64 x 173.07 um
+   * - utilization on the floorplan
+     - 62.9% of 21,327.7 um2
+
+Run P2 still stacked two lanes in each lane column. With one lane a column
+(see Regions), run R10 derived a core of 413.10 x 168.75 um for its netlist
+of 85,397 cells, and run R11 derived its own width in the same way.
 
 The outline joins the specification's limits at RTL freeze. Until then a
 netlist whose utilization drifts more than two points from 63% fails the
-floorplan check, and the outline is derived again as above.
+floorplan check.
 
 Regions
 -------
 
 The core is cut into four regions from west to east, and every macro stands
-in the region of the unit that owns it. Each region is as long as its free
-area (the region less its macros with halos) needs to hold its logic at 63%,
-and never shorter than its packing.
+in the region of the unit that owns it. A region is as long as its packing,
+or longer where its free area (the region less its macros with halos) must
+grow to hold its share of the standard cells at 63%. A region's share counts
+every gate with the unit of the registers that it connects to. Where the
+core is too narrow for every region to get its share, the logic bands shrink
+in proportion. The completion region takes the rest of the width.
+
+A facing pair of 256x128 macros with its halos is
+1.0 + 16.72 + 12.0 + 16.72 + 1.0 = 47.44 um wide, and a lane column is as
+wide, because its staging macro stands above the east entry buffer. The
+moderation column is 1.0 + 8.36 + 12.0 + 8.36 + 1.0 = 30.72 um and the pair
+of exchange-ID banks 1.0 + 20.33 + 12.0 + 20.33 + 1.0 = 54.66 um. The fetch
+column is 1.0 + 8.36 + 12.0 + 8.36 + 6.0 = 35.72 um, because the east
+function-state macro faces east into a half channel of its own.
+
+.. list-table:: Regions in run R10 (core 413.10 x 168.75 um)
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Region, west to east
+     - Packing (um)
+     - Logic band (um)
+     - Logic
+   * - West edge
+     - none
+     - the rest of the width
+     - ``ahb_regs``, ``cfg_cdc``, ``core_regs``, ``init_sweep``, the reset
+       synchronizers, test and BIST port logic
+   * - Fetch control
+     - 47.44 + 35.72 = 83.16
+     - 3.78
+     - ``doorbell``, ``sq_ctx``, ``pending``, ``arbiter``, ``issue``
+   * - Lanes
+     - 4 x 47.44 = 189.76
+     - 0
+     - ``lane``, ``cpl_post``, the delivery mux
+   * - Completion
+     - 54.66 + 30.72 + 47.44 = 132.82
+     - 3.04
+     - ``xid``, ``cpl_route``, ``cq_ctx``, ``intr_mod``, the write master
+
+Each region is as long as its packing and its band. The share of the cells,
+the free area and the utilization of each region are given by the floorplan
+report of run R11, and they are fixed with the outline at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 42 30 14
+   :widths: 18 82
 
-   * - Region, west to east
-     - Macros
-     - Logic
-     - Length
-   * - West edge
-     - none
-     - ``ahb_regs``, ``cfg_cdc``, ``core_regs``, ``init_sweep``, the reset
-       synchronizers, test and BIST port logic
-     - pending
+   * - Region
+     - Packing, west to east
    * - Fetch control
-     - SQ context banks in two facing pairs, doorbell FIFOs, function state,
-       tracker in the north band
-     - ``doorbell``, ``sq_ctx``, ``pending``, ``arbiter``, ``issue``
-     - pending
+     - The SQ context banks as two facing pairs stacked two high (banks 0
+       and 1 on the south edge, 2 and 3 on the north edge), the logic band,
+       then one column stacked down from the north edge, with free rows
+       under it: the doorbell FIFOs facing across a shared channel next to
+       the ``db_`` pins, the two function-state macros, and the tracker. The
+       function-state macros and the tracker face east.
    * - Lanes
-     - per lane the two entry-buffer macros facing the lane's own channel
-       over a delivery band on the south edge, and the staging macro on the
-       north edge
-     - ``lane``, ``cpl_post``, the delivery mux
-     - pending
+     - One column per lane, lane 0 at the west. The lane's entry buffers
+       face across the lane's own channel over a 14.04 um delivery band on
+       the south edge, and its staging macro stands on the north edge above
+       the east entry buffer, facing west. Between them an east-west band
+       free of macros crosses every column.
    * - Completion
-     - both exchange-ID banks standing as a facing pair, CQ context banks in
-       facing pairs, moderation banks
-     - ``xid``, ``cpl_route``, ``cq_ctx``, ``intr_mod``, the write master
-     - pending
+     - Both exchange-ID banks standing the full height and facing across
+       their shared channel, half of the logic band, the moderation banks
+       in two facing pairs stacked down from the north edge next to the
+       ``irq_`` pins with free rows under them, then the CQ context banks as
+       two facing pairs stacked two high, and the other half of the band at
+       the east end.
+
+Standing macros face west (R0) or east (MY), with their clock and enable
+pins at the north end. The packing of run R10 drawn to scale follows, with
+one character 4 um wide and one line 6 um high (S SQ context, D doorbell
+FIFO, F function state, T tracker, E entry buffer, G staging, X exchange ID,
+M moderation, C CQ context, dots for the pin channels, blanks for logic
+rows).
+
+::
+
+    +-------------------------------------------------------------------------------------------------------+
+    |SSSSS...SSSS  D...DD          .GG         .GG        ..GG        ..GGXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS  D...DD          .GG         .GG        ..GG        ..GGXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS  D...DD          .GG         .GG        ..GG        ..GGXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..        .GG         .GG        ..GG        ..GGXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..        .GG         .GG        ..GG        ..GGXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..                                               XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..                                               XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..                                               XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS FF.. FF..                                               XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS TT..                                                    XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS TT..                                                    XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS TT..                                                    XXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS TT..     EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS TT..     EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXXMM...MMMCCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS          EEEE...EEEE EEEE...EEEE EEEE...EEEE EEEE...EEEEXXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS                                                         XXXXX...XXXXXX        CCCC...CCCC |
+    |SSSSS...SSSS                                                         XXXXX...XXXXXX        CCCC...CCCC |
+    +-------------------------------------------------------------------------------------------------------+
+     ^                     ^                                              ^
+     west edge and fetch   lanes                                          completion
 
 The 256-bit paths run north to south inside a lane, with a register at the
 pin, one at the memory and one before the delivery mux. Messages that cross
 the block's length (outstanding returns, deficit charges, CQ head doorbells,
 configuration) tolerate latency and get a registered hop about every 150 um.
 
-**Pending:** the region lengths, the packing drawn to scale and the pin spans
-of the floorplan with every macro standing.
+Each lane has a column of its own because two lanes' entry buffers stacked
+in one column make a macro column of the full core height. Over such a
+column M2 and M4 are blocked by the macros and M5 and M7 run north to south,
+which leaves only M6 for the east-west wires between fetch control and
+completion. In run R7, with two lanes a column, global routing stopped with
+GRT-0116, because 4,332 nets had to cross the first lane column, which
+offered 3,980 tracks. With one lane a column, global routing passed in runs
+R10 and R11, and run R11 routed with no overflow and no DRC marker.
 
 Pins
 ----
 
-.. list-table::
+.. list-table:: Pins in run P2
    :header-rows: 1
-   :widths: 26 60 14
+   :widths: 18 46 9 14 13
 
-   * - Edge
+   * - Edge, over
      - Ports, in order along the edge
      - Pins
-   * - North, over fetch control
+     - Free edge (um)
+     - Pitch (um)
+   * - North, fetch control
      - ``db_`` (34), then the AR half of ``rm_`` (87)
      - 121
-   * - North, middle
+     - 58.2
+     - 0.481
+   * - North, lanes
+     - the R half of ``rm_``, ``rm_rdata`` last
+     - 269
+     - 68.8
+     - 0.255
+   * - North, middle of the die (x = 206.82 um)
      - ``clk``, on M7
      - 1
-   * - North, over the lanes
-     - the R half of ``rm_`` (269), ``rm_rdata`` last
-     - 269
-   * - North, over completion
+     -
+     -
+   * - North, completion
      - ``wm_`` (380), then ``irq_`` (20)
      - 400
-   * - South, under the lanes
+     - 142.7
+     - 0.357
+   * - South, lanes
      - ``wqe_``, ``wqe_data`` last
      - 281
-   * - South, under completion
+     - 85.6
+     - 0.304
+   * - South, completion
      - ``cpl_``, ``cpl_data`` last
      - 142
-   * - West
+     - 68.6
+     - 0.483
+   * - West, the whole core height
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``bist_``,
        ``rst_n``, ``hresetn``, ``hclk``, ``ahb_``
      - 131
+     -
+     -
 
-Each group lies over or under the region that uses it. Within a group the
-ports follow the order of the table, and each bus runs from bit 0 at its west
-or south end upward, spread evenly over the region's span. North and south
-pins are on M5 and west pins on M4. These are the pin orders to agree with
-the neighbours.
+Within a group the ports follow the order of the table, and each bus runs
+from bit 0 at its west or south end upward. The pins of a north or south
+group are spread evenly over the stretches of the region's edge that no macro
+reaches, because a pin over a macro sends its wire along the edge or across
+the macro on M6, the only horizontal signal layer left over a macro. Where
+those stretches would put the pins closer than 0.2 um, the group is spread
+over the whole region. North and south pins are on M5 and west pins on M4.
+These orders and positions are the ones to agree with the neighbours.
+
+The free edge lengths, the pitches and the clock position in the table are
+those of run P2. With one lane a column the south edge of the lanes is free
+of macros over its whole length, and the staging macros take part of the
+north edge. The floorplan report of run R11 gives these figures for that
+packing.
 
 
 Power grid
@@ -1278,10 +1414,7 @@ rails and the macros need them.
      - standard-cell rails
    * - M5
      - straps at 10.8 um pitch that pick up the rails and reach the M4
-       supply pins of the standing macros
-   * - M6, M7
-     - straps where a macro's supply pins need them (**pending:** the grid of
-       the floorplan with every macro standing)
+       supply pins of every macro
    * - M8
      - mesh at 4.32 um pitch
    * - M9

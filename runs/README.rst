@@ -1,0 +1,196 @@
+====
+Runs
+====
+
+Every run that decided something about the netlist or the layout is listed
+below, with the figures of the last stage it reached. Where that stage gives
+no figure, the stage that gave it is named in the cell. Setup is at the slow
+corner and hold at the fast corner. For runs that reached the final stage
+the timing is taken on extracted parasitics in every mode, and the hold shown
+is the worst over the modes and both corners. The overflow is that of global
+routing after the layer capacities are adjusted. P runs give the placement
+stage's own figures in func mode after its setup repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 11 11 11 9 9 9 7 9 9
+
+   * - Run
+     - Netlist
+     - Outline (um)
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - 10:43, 83,135 cells
+     - \-
+     - synthesis
+     - -337 (ideal clocks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,614
+     - `S1 <lanes.rst>`__
+   * - P1
+     - 10:35, 82,880 cells
+     - die 540 x 135
+     - placement
+     - +36.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `P1 <p1.rst>`__
+   * - P2
+     - 12:28, 84,335 cells
+     - core 409.32 x 168.75
+     - placement
+     - +26.2
+     - 0
+     - \-
+     - 0.6% of the die (estimate)
+     - \-
+     - 13,405 (floorplan)
+     - `P2 <p2.rst>`__
+   * - R1
+     - 10:55, 82,654 cells
+     - die 540 x 135
+     - detailed route, stopped at pin access
+     - -51.1 (clock tree)
+     - -218.4 (clock tree)
+     - +6.6 (clock tree)
+     - 0
+     - stopped (DRT-0073)
+     - 15,513 (clock tree)
+     - `R1 <r1.rst>`__
+   * - R2
+     - 11:12, 82,654 cells
+     - trial, die 540 x 172.8
+     - route, stopped at the fillers
+     - +12.2 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 330
+     - 14,857 (clock tree)
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R3
+     - 11:40, 82,643 cells
+     - trial
+     - final
+     - func +53.1, bist -77.8
+     - 0, bist -77.8
+     - shift -131.3
+     - 0
+     - 0
+     - 15,068
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R4
+     - 11:40, 82,643 cells
+     - trial
+     - route
+     - -13.3 (global route)
+     - -13.3
+     - +10.1 (global route)
+     - 0
+     - 0
+     - 15,049
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R5
+     - 11:40, 82,643 cells
+     - trial
+     - final
+     - func +13.6, bist -86.4
+     - 0, bist -86.4
+     - shift +4.0
+     - 0
+     - 0
+     - 14,782
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R6
+     - 11:40, 82,643 cells
+     - trial
+     - final
+     - func +0.7, bist +17.5
+     - 0
+     - shift +8.7
+     - 0
+     - 0
+     - 14,858
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R7
+     - 12:11, 83,082 cells
+     - core 407.7 x 168.75
+     - global route, failed (GRT-0116)
+     - -86.3 (clock tree)
+     - -2,432 (clock tree)
+     - +10.0 (clock tree)
+     - 4% of the die
+     - \-
+     - 15,022 (clock tree)
+     - `R7 <r7.rst>`__
+   * - R8
+     - 11:40, 82,643 cells
+     - trial
+     - final
+     - func +6.2, bist +6.2
+     - 0
+     - shift +8.8
+     - 0
+     - 0
+     - 14,874
+     - `R3 to R8 <r3-r8.rst>`__
+   * - R10
+     - 12:49, 85,397 cells
+     - core 413.10 x 168.75
+     - route (ECO stopped on RCX-0577)
+     - +33.9 (global route)
+     - 0
+     - +10.1
+     - passed, not recorded
+     - 850
+     - 16,057
+     - `R10 to R13 <r10-r13.rst>`__
+   * - R11
+     - 12:57, cells not recorded
+     - core 168.75 high, width from the 63% rule
+     - final
+     - func +50.3, bist -120.6
+     - 0, bist -400.9
+     - +10.0
+     - 0
+     - 0
+     - 16,017
+     - `R10 to R13 <r10-r13.rst>`__
+   * - R12
+     - 12:57, R11's routed database
+     - as R11
+     - final, after the ECO
+     - bist -120.6
+     - bist -400.9
+     - +10.0
+     - \-
+     - 0
+     - 16,017
+     - `R10 to R13 <r10-r13.rst>`__
+   * - R13
+     - 12:57, R11's routed database
+     - as R11
+     - final, after the ECO
+     - func +14.7, bist +14.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 16,018
+     - `R10 to R13 <r10-r13.rst>`__
+
+R2 to R6 and R8 ran on a trial outline of 540 x 172.8 um, which is not the
+specification's outline.
