@@ -36,7 +36,7 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - 11,614
-     - `S1 <lanes.rst>`__
+     - `S1 <s1.rst>`__
    * - P1
      - 10:35, 82,880 cells
      - die 540 x 135
