@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv signoff versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -193,7 +193,30 @@ model:
 	$(MAKE) -f formal/model.mk
 
 signoff: final check-floorplan
-	signoff run signoff/$(TOP).toml
+	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+
+# the project's own checks on the final layout, one line each
+OWN_DIR = $(REPORT_DIR)/signoff_own
+SIGNAL_TOP_LAYER := M7
+SUPPLY_LAYERS := M8 M9
+
+signoff-own: $(PNR_DIR)/final.odb
+	@mkdir -p $(OWN_DIR); failed=0; \
+	check() { name=$$1; shift; if "$$@" > $(OWN_DIR)/$$name.log 2>&1; then echo "pass $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name (log $(OWN_DIR)/$$name.log)"; fi; }; \
+	check scan_shift tools/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt $(BUILD_DIR)/scan; \
+	check vt_mix python3 scripts/check_vt_mix.py $(PNR_DIR)/final.def $(SLVT_MAX_PCT); \
+	check clock_tree python3 scripts/check_clock_tree.py $(REPORT_DIR)/final $(SDC_FILES); \
+	check route_layers python3 scripts/check_route_layers.py $(PNR_DIR)/final.def $(TECH_LEF) \
+	  $(SIGNAL_TOP_LAYER) $(SUPPLY_LAYERS); \
+	check collars env CHECK_DEF=$(PNR_DIR)/final.def REPORT_DIR=$(OWN_DIR) PNR_DIR=$(PNR_DIR) \
+	  openroad -exit -no_splash scripts/check_collars.tcl; \
+	check floorplan_final env CHECK_DEF=$(PNR_DIR)/final.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  CHECK_STAGE=final REPORT_DIR=$(OWN_DIR) PNR_DIR=$(PNR_DIR) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl; \
+	check four_state tools/xcheck.sh; \
+	echo "signoff-own: $$failed of 7 checks failed"; [ $$failed -eq 0 ]
 
 versions:
 	@$(TOOL_VERSIONS)

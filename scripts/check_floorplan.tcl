@@ -60,9 +60,12 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     verdict [expr {abs([microns [$core dx]] - $width) <= $width_step + 0.01}] \
         [format "core width %.2f um, %.2f um from the cells and halos at %.0f %% (one %.2f um step allowed)" \
             [microns [$core dx]] $width $target_utilization $width_step]
-} else {
+} elseif {$::env(CHECK_STAGE) eq "place"} {
     verdict [expr {$utilization <= $placed_utilization_max}] \
         [format "utilization %.1f %% after placement (at most %.1f)" $utilization $placed_utilization_max]
+} else {
+    # the ceiling is a placement density rule, so the final layout's figure is only reported
+    puts $report [format "note utilization %.1f %% in the final layout, with the clock tree and repair buffers" $utilization]
 }
 
 # macros: role, region, orientation and the channel in front of the pins
