@@ -20,7 +20,6 @@ tool_lint = $(GATESYN) lint --top $(TOP) --rules chip --portable --no-async --ri
   --gate $(CLOCK_GATE_CELL) $(foreach model,$(2),--ours $(model)) $(1)
 
 # equivalence of a netlist with the design as synthesis read it
-EQUIV_GOLDEN = $(SYNTH_DIR)/words.v
 equiv_job = tools/equiv_job.sh
 equiv_run = $(EQCHECK) --config $(1)
 
