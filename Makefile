@@ -143,23 +143,25 @@ lint:
 	$(call tool_lint,$(RTL_FILES),$(MODEL_FILES)) > $(LOG_DIR)/lint.log 2>&1 || { cat $(LOG_DIR)/lint.log; exit 1; }
 	@echo "lint clean: $(words $(RTL_FILES)) files"
 
-# equivalence of the synthesized netlist
+# equivalence of a netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so the job runs in
-# the resolved build folder with copies of its inputs one level below.
+# the resolved build folder with copies of its inputs one level below. A netlist from layout has
+# stitched scan chains, so its scan outputs come off both designs.
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
 EQUIV_NETLIST ?= $(NETLIST)
 EQUIV_BUDGET_S ?= 1800
+EQUIV_CLOCKS := clk hclk
+EQUIV_SCAN_PORTS = $(if $(filter $(NETLIST),$(EQUIV_NETLIST)),,scan_out)
 
-equiv: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_GOLDEN) $(EQUIV_DIR)/in/golden.v
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@for lib in $(LIB_SLOW) $(MACRO_LIB); do \
-	  case $$lib in *.gz) gunzip -c $$lib > $(EQUIV_DIR)/in/$$(basename $$lib .gz);; *) cp $$lib $(EQUIV_DIR)/in/;; esac; \
-	done
-	TOP=$(TOP) LIBS="$(notdir $(LIB_SLOW:.gz=) $(MACRO_LIB))" BUDGET=$(EQUIV_BUDGET_S) THREADS=$(EQUIV_THREADS) \
-	  $(equiv_job) > $(EQUIV_DIR)/job.yaml
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+	@test -s $@ || { echo "final: no netlist beside $<"; exit 1; }
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) LANES=$(LANES) RTL_FILES="$(RTL_FILES)" LIBS="$(LIB_SLOW) $(MACRO_LIB)" \
+	  NETLIST=$(EQUIV_NETLIST) STAGES=$(SYNTH_DIR)/stages CLOCKS="$(EQUIV_CLOCKS)" SCAN_PORTS="$(EQUIV_SCAN_PORTS)" \
+	  BUDGET=$(EQUIV_BUDGET_S) THREADS=$(EQUIV_THREADS) $(equiv_job) > $(EQUIV_DIR)/prepare.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/prepare.log; exit 1; }
 	cd $(EQUIV_DIR) && { $(call equiv_run,job.yaml) > equiv.log 2>&1 && status=0 || status=$$?; }; \
 	  grep -i verdict equiv.log | tail -1; exit $$status
 
@@ -237,6 +239,7 @@ ci:
 	step function signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)/function; \
 	step flow $(MAKE) --no-print-directory $(CI_STAGE); \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
+	$(if $(filter final,$(CI_STAGE)),step equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
 	step early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def --out $(CI_SIGNOFF_DIR)/early; \
 	step slack python3 scripts/check_slack.py signoff/pending $(ci_reports); \
 	echo "ci: $$passed passed, $$failed failed"; \
