@@ -32,9 +32,27 @@ proc put {inst x y facing} {
     if {$y < [[[ord::get_db_block] getCoreArea] yMin]} {
         incr y $pitch
     }
+    set x [$box xMin]
+    global hard_channel_masters
+    if {[[$inst getMaster] getName] in $hard_channel_masters} {
+        # these supply pins start 48 nm behind the pin edge: an M5 track just inside that edge
+        # draws the router's via onto them, so the edge goes 16 nm inside the grid from the channel
+        set m5_pitch [dbu 0.048]
+        set m5_offset [dbu 0.012]
+        if {$facing eq "east"} {
+            set edge [$box xMax]
+            set want [dbu 0.032]
+        } else {
+            set edge [$box xMin]
+            set want [dbu 0.016]
+        }
+        set have [expr {($edge - $m5_offset) % $m5_pitch}]
+        set shift [expr {($want - $have + $m5_pitch + $m5_pitch / 2) % $m5_pitch - $m5_pitch / 2}]
+        incr x $shift
+    }
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
-    $inst setLocation [$box xMin] $y
+    $inst setLocation $x $y
     $inst setPlacementStatus $status
     if {[pin_edge $inst] ne $facing} {
         error "[plain_name $inst] faces [pin_edge $inst], not $facing"
