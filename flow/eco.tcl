@@ -14,6 +14,43 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 remove_fillers
+
+# nets with router markers are routed again first, since extraction refuses a layout with shorts
+set route_drc [file join [file dirname $report_dir] route drc.rpt]
+set marked [dict create]
+if {[file exists $route_drc]} {
+    set drc_file [open $route_drc]
+    foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc_file]] {
+        foreach source $names {
+            if {[string match net:* $source]} {
+                set net [$block findNet [string range $source 4 end]]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set marked [$net getName] $net
+                }
+            }
+        }
+    }
+    close $drc_file
+}
+if {[dict size $marked]} {
+    puts "eco: [dict size $marked] nets with router markers to route again"
+    global_route -start_incremental
+    dict for {name net} $marked {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set marked_count -1
+    for {set call 0} {$call < 3 && $marked_count != 0} {incr call} {
+        detailed_route -output_drc $report_dir/drc_marked.rpt -verbose 1
+        set drc_file [open $report_dir/drc_marked.rpt]
+        set marked_count [regexp -all -line {^violation type} [read $drc_file]]
+        close $drc_file
+    }
+}
+
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $report_dir/routed.spef
 read_spef $report_dir/routed.spef

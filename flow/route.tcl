@@ -41,10 +41,14 @@ puts [format "global route, after repair: setup WNS %.1f ps, TNS %.1f ps; hold W
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
 # detailed route
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-set drc_file [open $report_dir/drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
+# A call that leaves markers can be continued from its wires, so up to two more calls follow.
+set drc_count -1
+for {set call 0} {$call < 3 && $drc_count != 0} {incr call} {
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    set drc_file [open $report_dir/drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+}
 
 # antennas
 # The kit's technology LEF states no antenna rules, so this check finds nothing by design.
