@@ -230,17 +230,18 @@ clean:
 # placed design and the project's own floorplan and slack checks
 CI_STAGE ?= final
 CI_SIGNOFF_DIR = $(BUILD_DIR)/signoff
-ci_reports = $(REPORT_DIR)/place/place.txt $(if $(filter final,$(CI_STAGE)),$(REPORT_DIR)/route/route.txt $(REPORT_DIR)/final/final.txt)
+ci_reports = $(REPORT_DIR)/place/place.txt $(if $(filter final,$(CI_STAGE)),\
+  $(REPORT_DIR)/eco/eco.txt $(foreach mode,func shift bist,$(REPORT_DIR)/final/timing_$(mode).txt))
 
 ci:
 	@mkdir -p $(LOG_DIR); passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass"; \
 	  else failed=$$((failed + 1)); echo "== $$name: FAIL"; fi; }; \
-	step function signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)/function; \
+	step function signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)/function; \
 	step flow $(MAKE) --no-print-directory $(CI_STAGE); \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
 	$(if $(filter final,$(CI_STAGE)),step equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
 	step early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def --out $(CI_SIGNOFF_DIR)/early; \
-	step slack python3 scripts/check_slack.py signoff/pending $(ci_reports); \
+	step reports python3 scripts/check_flow_reports.py signoff/pending $(ci_reports); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,34 +1,37 @@
 #!/usr/bin/env python3
-"""Fail on negative flow slack that signoff/pending does not list.
+"""Fail on negative flow slack or router markers that signoff/pending does not list.
 
-Usage: check_slack.py PENDING REPORT...
+Usage: check_flow_reports.py PENDING REPORT...
 
 Each report is a stage summary with lines such as
-"slow corner: setup WNS -18.0 ps, TNS -37.3 ps; hold WNS 25.0 ps, TNS 0.0 ps"
-or "after setup repair: worst setup slack 36.6 ps, total negative slack 0.0 ps".
-A negative figure passes only when PENDING has a row keyed flow_slack.
+"slow corner: setup WNS -18.0 ps, TNS -37.3 ps; hold WNS 25.0 ps, TNS 0.0 ps",
+"shift fast: setup WNS ...", "after setup repair: worst setup slack 36.6 ps, ..."
+and "detailed route: 0 violations". A negative slack passes only when PENDING
+has a row keyed flow_slack, and router markers only with a row keyed flow_drc.
 """
 import re
 import sys
 
-SUMMARY = re.compile(r"^(?P<corner>\w+) corner: setup WNS (?P<setup>-?[\d.]+) ps, TNS -?[\d.]+ ps; "
+SUMMARY = re.compile(r"^(?P<corner>\w+(?: \w+)??)(?: corner)?: setup WNS (?P<setup>-?[\d.]+) ps, TNS -?[\d.]+ ps; "
                      r"hold WNS (?P<hold>-?[\d.]+) ps, TNS -?[\d.]+ ps$")
 PLACED = re.compile(r"^after setup repair: worst setup slack (?P<setup>-?[\d.]+) ps")
+MARKERS = re.compile(r"^detailed route: (?P<count>\d+) violations$")
 
 
-def listed(pending_path):
+def listed(pending_path, key):
     try:
         lines = open(pending_path).read().splitlines()
     except FileNotFoundError:
         return False
-    return any(line.split()[:1] == ["flow_slack"] for line in lines if line.strip())
+    return any(line.split()[:1] == [key] for line in lines if line.strip())
 
 
 def main():
     if len(sys.argv) < 3:
-        print("usage: check_slack.py PENDING REPORT...")
+        print("usage: check_flow_reports.py PENDING REPORT...")
         return 2
-    pending = listed(sys.argv[1])
+    pending = listed(sys.argv[1], "flow_slack")
+    pending_markers = listed(sys.argv[1], "flow_drc")
     failed = 0
     for path in sys.argv[2:]:
         try:
@@ -47,11 +50,25 @@ def main():
             match = PLACED.match(line.strip())
             if match:
                 figures.append(("placed setup", float(match["setup"])))
+                continue
+            match = MARKERS.match(line.strip())
+            if match:
+                count = int(match["count"])
+                figures.append(("router markers", None))
+                if count == 0:
+                    print(f"pass {path}: no router marker")
+                elif pending_markers:
+                    print(f"open {path}: {count} router markers (listed as flow_drc in {sys.argv[1]})")
+                else:
+                    print(f"FAIL {path}: {count} router markers")
+                    failed += 1
         if not figures:
             print(f"FAIL {path}: no slack line found")
             failed += 1
             continue
         for name, slack in figures:
+            if slack is None:
+                continue
             if slack >= 0:
                 print(f"pass {path}: {name} {slack} ps")
             elif pending:
