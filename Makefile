@@ -130,10 +130,12 @@ check-floorplan: $(PNR_DIR)/place.odb
 	  tail -3 $(REPORT_DIR)/check_floorplan/$$stage/check_floorplan.txt; \
 	done
 
-# picture of the placed layout
-picture: $(PNR_DIR)/place.odb
+# picture of a stage's layout
+PICTURE_STAGE ?= final
+
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	@mkdir -p $(BUILD_DIR)/pictures
-	PICTURE_DEF=$(PNR_DIR)/place.def PICTURE_OUT=$(BUILD_DIR)/pictures/place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_OUT=$(BUILD_DIR)/pictures/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # lint
