@@ -191,6 +191,61 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 16,018
      - `R10 to R13 <r10-r13.rst>`__
+   * - R14
+     - 12:57, 83,000 to 85,000 cells (R11's clock tree)
+     - as R11
+     - final, after the ECO
+     - func +25.2, bist +25.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 16,013
+     - `R14 and R15 <r14-r15.rst>`__
+   * - R15
+     - commit 8a339f0, 85,459 cells
+     - core 413.10 x 168.75
+     - final, after the ECO
+     - func +10.9, bist -9.0
+     - bist -9.0
+     - shift -2.1, others +11.3
+     - 0
+     - 0
+     - 16,054
+     - `R14 and R15 <r14-r15.rst>`__
+   * - S2
+     - commit 4cb65cc
+     - \-
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,135
+     - `R14 and R15 <r14-r15.rst>`__
+   * - B1
+     - commit 4cb65cc
+     - \-
+     - testbench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `B1 and E1 <b1-e1.rst>`__
+   * - E1
+     - commit 4cb65cc and 5a94cb4
+     - \-
+     - equivalence
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `B1 and E1 <b1-e1.rst>`__
 
 R2 to R6 and R8 ran on a trial outline of 540 x 172.8 um, which is not the
 specification's outline.

@@ -1,0 +1,58 @@
+====================================
+R14 and R15: routed on the outline
+====================================
+
+R14 is the last routed run before the RTL fixes of commit 4cb65cc landed. It
+used the outline of the specification (core height from the standing 2048x39
+macro, width from the 63% rule, one lane a column over a south band) and met
+every mode at both corners in the flow's extracted timing, with no router
+marker: func and bist setup +25.2 ps at SS, hold +10.0 ps at FF, shift setup
++4,516 ps.
+
+R15 is the same flow on the current RTL (85,459 cells after synthesis, run
+S2), built in a clone of the repository. The first attempt, on commit 00f519e, left
+836 router markers, all M4 spacing between the signal wires at the pin edge
+of the two function-state macros (fakeregfile_128x64) and those macros' own
+supply pins, and 25 M6 shorts over the north macros:
+
+::
+
+    violation type: Corner Spacing
+        srcs: net:_022159_ net:VDD
+        bbox = (63.2320, 118.8240) - (63.2530, 118.8480) on Layer M4
+    [ERROR RCX-0577] 48 faults of the layout; no parasitics are kept.
+
+The supply pins of this macro start 48 nm behind its pin edge. R14's macros
+had their pin edge 28 and 36 nm past an M5 track, the failing run's only 4
+and 12 nm, so the router put its vias on the M5 track just inside the edge,
+against the supply pins. The pin edge of these macros is now placed 16 nm
+inside the M5 grid from the channel (commit 9c2ef7a). That moved the
+placement enough that two M6 shorts remained after detailed routing, and the
+ECO's extraction refused the layout again. Detailed routing is now called up
+to three times while markers remain, since a call continues from the wires
+of the one before, and the ECO first reroutes every net named in a marker
+(commit 8a339f0).
+
+================  ===============  ==============  =============  ==========
+Commit            Route markers    ECO             Setup, func    Hold
+================  ===============  ==============  =============  ==========
+00f519e           836              stopped         \-             \-
+9c2ef7a           2                stopped         \-             \-
+8a339f0 (R15)     0                0 markers       +10.9 ps       +11.3 ps
+================  ===============  ==============  =============  ==========
+
+R15's final timing on extracted parasitics, per mode:
+
+::
+
+    func slow: setup WNS 10.9 ps, TNS 0.0 ps; hold WNS 28.3 ps, TNS 0.0 ps
+    func fast: setup WNS 230.3 ps, TNS 0.0 ps; hold WNS 11.3 ps, TNS 0.0 ps
+    shift slow: setup WNS 4584.8 ps, TNS 0.0 ps; hold WNS -2.1 ps, TNS -3.1 ps
+    shift fast: setup WNS 4813.0 ps, TNS 0.0 ps; hold WNS -2.0 ps, TNS -2.0 ps
+    bist slow: setup WNS -9.0 ps, TNS -9.0 ps; hold WNS 28.3 ps, TNS 0.0 ps
+
+The shift-mode hold and the bist-mode setup misses are small and stand in
+the pending list. The flow's utilization is 63.0% at the floorplan and 74.0%
+in the final layout with the clock tree and the repair buffers. Not run on
+R15: the sign-off command's own extraction and timing, DRC and LVS decks,
+power and IR drop.
