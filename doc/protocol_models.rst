@@ -144,7 +144,7 @@ not modelled.
 Decisions
 ---------
 
-The plan and the contract leave these points open. The models use the choices below,
+The plan leaves these points open. The models use the choices below,
 and the RTL must match them or the models must be rerun.
 
 #. The owed returns of a function are a 2-bit count, not one bit. At most two grants
