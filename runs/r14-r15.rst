@@ -56,3 +56,26 @@ the pending list. The flow's utilization is 63.0% at the floorplan and 74.0%
 in the final layout with the clock tree and the repair buffers. Not run on
 R15: the sign-off command's own extraction and timing, DRC and LVS decks,
 power and IR drop.
+
+Sign-off checks on R14
+----------------------
+
+Two partial runs of the sign-off command were made on R14's DEF and GDS
+(``--only slack,electrical`` and ``--only routing,placement,macros,antenna,drc,lvs``).
+Slack, electrical, placement, macros, routing and LVS passed, and antenna is
+not applicable (the kit states no antenna rules). DRC failed on one rule:
+
+::
+
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    figures: setup_slack_ns=0.015911 hold_slack_ns=0.009534
+             setup_slack_bist_SS_ns=0.015911 hold_slack_shift_FF_ns=0.009534
+    FAIL  drc          M6.W.2, 677 markers on 152 of 756 windows
+    figures: router_violations=0 drc_violations=677 utilisation_pct=70.07
+
+The M6.W.2 markers (M6 shapes taller than 640 nm) are the M6 pads of the
+power grid's via stacks from M5 to M8, which take the 0.8 um width of the M8
+straps. Narrower M8 straps (0.576 um) should remove them. That change has not
+been run, so DRC stays open. The sign-off's timing figures rest on the
+macros' typical-only views and are estimates on those paths.
