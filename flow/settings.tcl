@@ -89,8 +89,7 @@ set top_signal_layer M7
 # which its technology LEF does not state.
 set rail_width 0.018
 set strap(M5) {width 0.12 spacing 0.072 pitch 10.8 offset 2.16}
-# the via stacks from M5 to M8 take the M8 width for their M6 pads, which M6.W.2 limits to 640 nm
-set strap(M8) {width 0.576 spacing 1.584 pitch 4.32 offset 1.08}
+set strap(M8) {width 0.8 spacing 1.36 pitch 4.32 offset 1.08}
 set strap(M9) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set cut_pitch(V6) {0.34 0.08}
 set cut_pitch(V8) 0.114
