@@ -213,6 +213,17 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 16,054
      - `R14 and R15 <r14-r15.rst>`__
+   * - R16
+     - as R15, M8 straps 0.576 um
+     - core 413.10 x 168.75
+     - final, after the ECO
+     - func +5.5, bist +5.5
+     - 0
+     - shift -13.8, others +10.7
+     - 0
+     - 0
+     - 15,677
+     - `R14 and R15 <r14-r15.rst>`__
    * - S2
      - commit 4cb65cc
      - \-

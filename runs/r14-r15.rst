@@ -79,3 +79,17 @@ power grid's via stacks from M5 to M8, which take the 0.8 um width of the M8
 straps. Narrower M8 straps (0.576 um) should remove them. That change has not
 been run, so DRC stays open. The sign-off's timing figures rest on the
 macros' typical-only views and are estimates on those paths.
+
+R16: narrower M8 straps
+-----------------------
+
+R16 repeated R15 with M8 straps of 0.576 um instead of 0.8 um. The router
+again left no marker, func and bist met at both corners (setup +5.5 ps at
+SS, hold +10.7 ps at FF), and none of the first 16 of 152 DRC windows showed
+M6.W.2, where R14 had 7 to 11 markers in each of the same windows. But
+shift-mode hold fell to -12.2 ps at SS and -13.8 ps at FF, and the
+equivalence of the final netlist with the RTL ended inconclusive, with
+clock-gate copies of the clock tree (clone_11 and others) left without a
+partner. The commit was taken back, so the repository builds R15. The strap
+change waits for a flow that keeps the equivalence closing with it. The DRC
+run of R16 was not completed.
