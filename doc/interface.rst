@@ -590,12 +590,16 @@ moderation words one at a time in the free cycles of the moderation updater. A
 pass over the 1,024 words takes 1,024 cycles when no completions arrive and up
 to about 2,048 under full completion load. Each visit of a word with a nonzero
 pending count adds the length of the previous pass to its timer, saturating at
-255. A timer interrupt therefore comes no earlier than threshold x 256 cycles
-and no later than threshold x 256 + 2,304 cycles after the first completion
-that it counts. The message is sent only when the CQ's interrupt enable is set,
-and with the enable clear the counts still run and clear when an interrupt is
-due. Its ``irq_function`` is the function of *q* and its ``irq_vector`` the
-CQ's vector.
+255. The first visit after a completion credits a whole pass, so the timer has
+a resolution of one pass in both directions. With a steady completion load a
+timer interrupt comes no earlier than threshold x 256 - 2,304 cycles and no
+later than threshold x 256 + 2,304 cycles after the first completion that it
+counts. A threshold no larger than one pass (4 sweeps when idle) can fire at
+the first visit after the completion. A change of load while a word counts can
+move the interrupt by up to one more pass. The message is sent only when the
+CQ's interrupt enable is set, and with the enable clear the counts still run
+and clear when an interrupt is due. Its ``irq_function`` is the function of
+*q* and its ``irq_vector`` the CQ's vector.
 
 A read error on an SQ and a write error on a CQ each send one interrupt on
 that CQ's vector at once, if its interrupt enable is set, without changing
