@@ -156,6 +156,7 @@ set tree_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack
 repair_each_mode -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
+hold_on_reset_ports
 repair_each_mode -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin

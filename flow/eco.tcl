@@ -70,12 +70,22 @@ global_route -start_incremental
 repair_each_mode -setup -setup_margin 0
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
+hold_on_reset_ports
 unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 repair_each_mode -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_each_mode -setup -setup_margin 0
+# the setup repair can leave a new long wire behind a small driver (R15: 452 ps at
+# rebuffer13951/A against 320 ps), so the limits are repaired once more with every
+# test input free
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_mode_port]
+unset_case_analysis [get_ports $collar_select_port]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 detailed_placement
 
 # wires of every net on a new, resized or moved cell are taken out and routed again

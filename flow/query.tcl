@@ -433,6 +433,23 @@ proc hook {name} {
     return 0
 }
 
+# hold on the reset ports as shift mode times them
+# In shift mode the reset synchronizers are bypassed and rst_n and hresetn are plain inputs
+# at the clocks' mean arrival with no minimum delay, where the functional constraints leave
+# them asynchronous with no hold check. The functional view gets the same hold check on them,
+# with the test mode free, so that hold repair buffers these paths as well.
+proc hold_on_reset_ports {} {
+    global async_ports test_mode_port
+    unset_case_analysis [get_ports $test_mode_port]
+    foreach {port clock} {rst_n clk hresetn hclk} {
+        if {$port ni $async_ports} {
+            error "hold_on_reset_ports: $port is not among the asynchronous ports"
+        }
+        unset_path_exceptions -hold -from [get_ports $port]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    }
+}
+
 # hold checked between clocks that scan shift runs in phase, where the functional
 # constraints cut it
 proc check_hold_across {clocks} {

@@ -89,7 +89,9 @@ set top_signal_layer M7
 # which its technology LEF does not state.
 set rail_width 0.018
 set strap(M5) {width 0.12 spacing 0.072 pitch 10.8 offset 2.16}
-set strap(M8) {width 0.8 spacing 1.36 pitch 4.32 offset 1.08}
+# the via stacks from M5 to M8 take the M8 width for their M6 pads, which rule M6.W.2 of the
+# kit's deck limits to 640 nm
+set strap(M8) {width 0.576 spacing 1.584 pitch 4.32 offset 1.08}
 set strap(M9) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set cut_pitch(V6) {0.34 0.08}
 set cut_pitch(V8) 0.114
@@ -101,6 +103,7 @@ set scan_passes 2
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set async_ports {rst_n hresetn}
 
 # placement
