@@ -15,6 +15,13 @@ module reset_sync (
   );
 
   // scan test drives the reset straight from the pin
-  assign rst = test_mode ? ~reset_n_in : reset_sampled;
+  // Both terms are kept apart, because synthesis otherwise adds the consensus term of the
+  // select, which joins the pin to every reset register while test_mode is 0.
+  (* keep *) wire pin_reset;
+  (* keep *) wire sampled_reset;
+
+  assign pin_reset = test_mode & ~reset_n_in;
+  assign sampled_reset = ~test_mode & reset_sampled;
+  assign rst = pin_reset | sampled_reset;
 
 endmodule
