@@ -48,7 +48,24 @@ proc put {inst x y facing} {
         }
         set have [expr {($edge - $m5_offset) % $m5_pitch}]
         set shift [expr {($want - $have + $m5_pitch + $m5_pitch / 2) % $m5_pitch - $m5_pitch / 2}]
-        incr x $shift
+
+        # An M3 track 11 nm inside the pin edge left 43 markers at the pins (run R18), so the
+        # edge also keeps an M3 track 1 nm outside it, moved by whole M5 pitches.
+        set m3_pitch [dbu 0.036]
+        set m3_offset [dbu 0.009]
+        set want [expr {$facing eq "east" ? [dbu 0.035] : [dbu 0.001]}]
+        set best {}
+        foreach step {0 -1 1} {
+            set moved [expr {$shift + $step * $m5_pitch}]
+            if {($edge + $moved - $m3_offset) % $m3_pitch == $want} {
+                set best $moved
+                break
+            }
+        }
+        if {$best eq {}} {
+            error "[plain_name $inst]: no M5-aligned place keeps an M3 track beside the pin edge"
+        }
+        incr x $best
     }
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
@@ -175,6 +192,11 @@ set logic [logic_area]
 set logic_total [expr {[dict get $logic cells] + [dict get $logic scan_swap]}]
 set needed [expr {$logic_total * 100.0 / $target_utilization}]
 set core_width [expr {ceil(($halo_total + $needed) / $core_height / $width_step - 1e-6) * $width_step}]
+if {abs($core_width - $frozen_core_width) > 1e-6} {
+    puts [format "outline: the netlist asks for a core width of %.2f um, the frozen outline keeps %.2f um" \
+        $core_width $frozen_core_width]
+}
+set core_width $frozen_core_width
 set packing_total 0.0
 set wanted_total 0.0
 foreach region {west fetch lanes completion} {

@@ -13,12 +13,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* ICGx2* ICGx3* ICGx4
 # floorplan
 # The core height is that of the standing exchange-ID macro with its closed halos, and the
 # core width holds the logic at the target utilization of the area that the macros and
-# their halos leave. Both are derived from the netlist in macros.tcl until RTL freeze. The
+# their halos leave. Both were derived from the netlist in macros.tcl up to RTL freeze, and
+# the width is fixed since on the frozen netlist's value (run R18). The
 # core starts 2.16 um inside the die, a common step of the rows (0.27 um) and the M4
 # tracks (0.048 um), and every macro is moved onto the tracks of its pins.
 set core_margin 2.16
 set row_height 0.27
 set width_step 0.54
+set frozen_core_width 413.64
 set lane_south_band 14.04
 set hard_channel_masters {fakeregfile_128x64}
 set row_end_keep 1.5
