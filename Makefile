@@ -239,7 +239,7 @@ ci:
 	@mkdir -p $(LOG_DIR); passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass"; \
 	  else failed=$$((failed + 1)); echo "== $$name: FAIL"; fi; }; \
-	step function signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)/function; \
+	step function signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/function; \
 	step flow $(MAKE) --no-print-directory $(CI_STAGE); \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \
 	$(if $(filter final,$(CI_STAGE)),step equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
