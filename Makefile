@@ -92,8 +92,9 @@ synth: $(NETLIST)
 # layout stages
 # Each stage reads the database of the one before and writes build/pnr/STAGE.odb with a DEF beside it.
 PNR_STAGES := floorplan place cts route eco final
-# A stage hashes its own script and every shared one, but not the other stages' scripts.
-FLOW_SCRIPTS = $(sort $(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl))
+# A stage hashes its own script and every shared one, but not the other stages' scripts nor the
+# picture script.
+FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
 flow_inputs = $(filter-out $(patsubst %,flow/%.tcl,$(filter-out $(1),$(PNR_STAGES))),$(FLOW_SCRIPTS)) $(SDC_FILES) tools/tools.mk
 previous_floorplan :=
 previous_place := floorplan
@@ -132,10 +133,13 @@ check-floorplan: $(PNR_DIR)/place.odb
 
 # picture of a stage's layout
 PICTURE_STAGE ?= final
+PICTURE_WIRES ?= 0
+PICTURE_NAME = $(PICTURE_STAGE)$(if $(filter 1,$(PICTURE_WIRES)),_wires)
 
 picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	@mkdir -p $(BUILD_DIR)/pictures
-	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_OUT=$(BUILD_DIR)/pictures/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_OUT=$(BUILD_DIR)/pictures/$(PICTURE_NAME).png \
+	  PICTURE_WIRES=$(PICTURE_WIRES) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # lint
