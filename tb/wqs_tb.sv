@@ -2038,15 +2038,46 @@ module wqs_tb;
                             model.fs[q / 8].weight_log2));
   endtask
 
+  // one completion on a drained queue whose count threshold never fires, so only the timer can send its interrupt
+  task automatic timer_interrupt_delay(input int q, input int threshold);
+    longint acknowledged;
+    longint delay;
+    longint earliest;
+    longint latest;
+    earliest = longint'(threshold) * 256 - 2304;
+    latest = longint'(threshold) * 256 + 2304;
+    model.configure_moderation(q, 255, threshold);
+    ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
+    acknowledged = model.cq[q].last_write_cycle;
+    produce(q, 1);
+    while (model.cq[q].last_write_cycle == acknowledged && !finished) @(negedge clk);
+    acknowledged = model.cq[q].last_write_cycle;
+    while (model.cq[q].last_irq_cycle < acknowledged && cycle - acknowledged <= latest + 256 && !finished)
+      @(negedge clk);
+    if (model.cq[q].last_irq_cycle < acknowledged) begin
+      fail("irq", $sformatf("timer threshold %0d: no interrupt for queue %0d within %0d cycles of its write response",
+                            threshold, q, latest + 256));
+      return;
+    end
+    delay = model.cq[q].last_irq_cycle - acknowledged;
+    note($sformatf("timer threshold %0d: interrupt %0d cycles after the write response", threshold, delay));
+    if (delay < earliest || delay > latest)
+      fail("irq", $sformatf("timer threshold %0d: interrupt for queue %0d %0d cycles after its write response, outside %0d to %0d",
+                            threshold, q, delay, earliest, latest));
+    wait_queue_drained(q, 10000, $sformatf("timer threshold %0d", threshold));
+  endtask
+
   // configuration changed over AHB while traffic runs
   task automatic run_config();
     int quotas[4];
     int q_enable;
     int q_moderation;
     int q_irq;
+    int timer_thresholds[3];
     longint fetched;
     longint delivered;
     watchdog_cycles = 200000;
+    timer_thresholds = '{2, 12, 40};
     power_on();
     check_identity();
     start_traffic();
@@ -2114,26 +2145,7 @@ module wqs_tb;
     ctx_write(TARGET_MODERATION, q_moderation, 128'(model.cq[q_moderation].moderation_word()));
     produce(q_moderation, 6);
     wait_queue_drained(q_moderation, 10000, "count threshold 3");
-    model.configure_moderation(q_moderation, 8, 2);
-    ctx_write(TARGET_MODERATION, q_moderation, 128'(model.cq[q_moderation].moderation_word()));
-    begin
-      longint acknowledged;
-      longint interrupts;
-      produce(q_moderation, 1);
-      while (model.cq[q_moderation].oldest_unreported < 0 && !finished) @(negedge clk);
-      acknowledged = model.cq[q_moderation].oldest_unreported;
-      interrupts = model.interrupts;
-      while (model.cq[q_moderation].oldest_unreported >= 0 && cycle - acknowledged < 2 * 256 + 2304 + 200)
-        @(negedge clk);
-      if (model.cq[q_moderation].oldest_unreported >= 0)
-        fail("irq", $sformatf("no timer interrupt for queue %0d within %0d cycles of its completion", q_moderation,
-                              2 * 256 + 2304 + 200));
-      else if (cycle - acknowledged < 2 * 256)
-        fail("irq", $sformatf("timer interrupt for queue %0d after %0d cycles, before its threshold of 512",
-                              q_moderation, cycle - acknowledged));
-      else
-        note($sformatf("timer interrupt %0d cycles after the write response", cycle - acknowledged));
-    end
+    foreach (timer_thresholds[i]) timer_interrupt_delay(q_moderation, timer_thresholds[i]);
     model.configure_moderation(q_moderation, 1, 0);
     ctx_write(TARGET_MODERATION, q_moderation, 128'(model.cq[q_moderation].moderation_word()));
     produce_paused[q_moderation] = 0;
