@@ -2283,13 +2283,36 @@ module wqs_tb;
     int q_error;
     int q_other;
     int held_xid;
+    int idle_queues[2];
     bit [127:0] word;
     bit [31:0] status;
     longint start;
+    idle_queues = '{0, 3};
     watchdog_cycles = 250000;
     power_on();
     check_identity();
+
+    // a queue rung before the first grant stays pending while rows of disabled queues in its bank change after it
+    for (int f = 84; f < 88; f++) begin
+      setup_function(f, 16, 4);
+      setup_queue(f * 8 + 1, 4, 4, 15, 1, 1, 0);
+      activate(f * 8 + 1, 0, 1, 8, 64, 64);
+      foreach (idle_queues[k]) begin
+        model.configure_sq(f * 8 + idle_queues[k], 4, 15, 0);
+        ctx_write(TARGET_SQ, f * 8 + idle_queues[k], sq_word(f * 8 + idle_queues[k], 4, 15, 0));
+      end
+    end
+    for (int f = 84; f < 88; f++) produce(f * 8 + 1, 2);
+    for (int f = 84; f < 88; f++)
+      foreach (idle_queues[k]) produce(f * 8 + idle_queues[k], 1);
+    while (doorbell_backlog() != 0) @(negedge clk);
+    repeat (40) @(negedge clk);
+    for (int f = 84; f < 88; f++)
+      foreach (idle_queues[k]) ctx_read(TARGET_SQ, f * 8 + idle_queues[k], word);
     start_traffic();
+    for (int f = 84; f < 88; f++) wait_until_delivered(f * 8 + 1, 2, 3000, "queue rung before the first grant");
+    settle(5000, "queues rung before the first grant");
+    deactivate_all();
 
     // a queue without credit beside one with credit, in one function
     q_zero = 30 * 8;
