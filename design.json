@@ -54,7 +54,8 @@
       "+test=backpressure",
       "+test=config",
       "+test=ordering",
-      "+test=review"
+      "+test=review",
+      "+test=drops"
     ]
   },
   "spec": "doc/spec.rst",

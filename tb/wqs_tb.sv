@@ -2271,6 +2271,53 @@ module wqs_tb;
     check_error_registers();
   endtask
 
+  // completions dropped for disabled completion queues on every lane, beside posted ones, until the drop counter saturates
+  task automatic run_drops();
+    int drop_queues[$];
+    longint start;
+    longint remaining;
+    watchdog_cycles = 300000;
+    read_latency_min = 10;
+    read_latency_max = 40;
+    engine_latency_min = 4;
+    engine_latency_max = 40;
+    write_latency_min = 4;
+    write_latency_max = 20;
+    power_on();
+    check_identity();
+    start_traffic();
+    for (int f = 40; f < 56; f++) begin
+      int q;
+      q = queue_of(f, 0);
+      setup_function(f, 64, 6);
+      if (f % 8 == 7) begin
+        setup_queue(q, 5, 5, 31, 1, 2, 0);
+        activate(q, 1500, 8, 16, 64, 64);
+      end else begin
+        // credit beyond the ring, because a dropped completion returns none
+        setup_queue(q, 5, 4, 100000, 1, 1, 0);
+        model.cq[q].enable = 0;
+        ctx_write(TARGET_CQ, q, model.cq[q].context_word());
+        activate(q, 4686, 8, 16, 64, 64);
+        drop_queues.push_back(q);
+      end
+    end
+
+    start = cycle;
+    do begin
+      repeat (500) @(negedge clk);
+      remaining = 0;
+      foreach (drop_queues[i]) remaining += to_produce[drop_queues[i]];
+    end while (remaining != 0 && cycle - start < 250000 && !finished);
+    stop_producing();
+    drain(30000, "drops");
+    note($sformatf("%0d completions dropped and %0d posted in %0d cycles", model.cq_drop_count, model.posts,
+                   cycle - start));
+    if (model.cq_drop_count != 16'hFFFF)
+      fail("cpl", $sformatf("%0d completions dropped, too few to reach the counter's saturation", model.cq_drop_count));
+    check_error_registers();
+  endtask
+
   // review cases and protocol model counterexamples
   task automatic run_review();
     int q_zero;
@@ -2622,6 +2669,7 @@ module wqs_tb;
       "config": run_config();
       "ordering": run_ordering();
       "review": run_review();
+      "drops": run_drops();
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
