@@ -1739,6 +1739,7 @@ module wqs_tb;
     int q_write;
     int q_stalled;
     int q_full;
+    int other_queues[3];
     int slot;
     int id;
     int xid;
@@ -1752,6 +1753,7 @@ module wqs_tb;
     q_read = 1 * 8 + 0;
     q_read2 = 2 * 8 + 5;
     q_write = 3 * 8 + 2;
+    other_queues = '{0, 1, 3};
     setup_function(1, 1, 4);
     setup_function(2, 4, 4);
     setup_function(3, 4, 4);
@@ -1807,6 +1809,23 @@ module wqs_tb;
     start = cycle;
     while (model.cq_drop_count < 1 && cycle - start < 3000) @(negedge clk);
     if (model.cq_drop_count < 1) fail("cpl", "completion to a stopped queue never arrived");
+
+    // a write error in each of the other completion context banks
+    foreach (other_queues[i]) begin
+      int q;
+      q = 3 * 8 + other_queues[i];
+      setup_queue(q, 4, 4, 15, 1, 1, 0);
+      activate(q, 0, 1, 8, 64, 64);
+      u_write.inject_error(model.cq[q].base + 64'(model.cq[q].tail) * 16);
+      produce(q, 1);
+      start = cycle;
+      while (!model.cq[q].error && cycle - start < 3000) @(negedge clk);
+      if (!model.cq[q].error) fail("wm_b", $sformatf("completion of queue %0d with a write error never posted", q));
+      start = cycle;
+      while (model.cq[q].irq_expected != 0 && cycle - start < 1000) @(negedge clk);
+      if (model.cq[q].irq_expected != 0)
+        fail("irq", $sformatf("no error interrupt for queue %0d within 1000 cycles of its write error", q));
+    end
 
     // stale R beats
     for (int n = 0; n < 3; n++) begin
