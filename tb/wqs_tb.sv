@@ -1415,6 +1415,10 @@ module wqs_tb;
     watchdog_cycles = 400000;
     power_on();
     check_identity();
+    reg_read(REG_BIST_PASS, passed);
+    reg_read(REG_BIST_FAIL, failed);
+    if (passed != 0 || failed != 0)
+      fail("bist", $sformatf("BIST_PASS %h BIST_FAIL %h after the core reset, expected 0 and 0", passed, failed));
     start_traffic();
     traffic_set(0, 8, 2, 4, 4, 8, 12, 64, 4096);
     drain(10000, "before BIST");
@@ -1428,6 +1432,12 @@ module wqs_tb;
     repeat (4) @(negedge clk);
     bist_start = 0;
     start = cycle;
+    repeat (1000) @(negedge clk);
+    reg_read(REG_BIST_PASS, passed);
+    reg_read(REG_BIST_FAIL, failed);
+    if (bist_done || passed != 0 || failed != 0)
+      fail("bist", $sformatf("bist_done %0d BIST_PASS %h BIST_FAIL %h during the run, expected 0, 0 and 0", bist_done,
+                             passed, failed));
     while (!bist_done) begin
       @(negedge clk);
       if (cycle - start > 300000) begin
