@@ -1157,6 +1157,10 @@ macros still left 780 M4 markers at their pin edges in run R10. A hard
 blockage over that half channel keeps it free, and run R11 routed with none.
 The blockage starts 1.5 um beyond the pin edge, because the row-end tap cells
 stand in the first 1.5 um and fail the placement check under a blockage.
+Each function-state macro keeps its pin edge 16 nm inside the M5 grid and
+an M3 track 1 nm outside the edge, moving by whole M5 pitches. With an M3
+track 11 nm inside the edge, run R18 left 43 markers at the pins of the
+east macro, and run R18b, moved by one M5 pitch, routed with none.
 
 The utilization is the standard-cell area over the core area less the area
 of the macros with their halos. The standard-cell area is taken after the
@@ -1195,9 +1199,33 @@ Run P2 still stacked two lanes in each lane column. With one lane a column
 (see Regions), run R10 derived a core of 413.10 x 168.75 um for its netlist
 of 85,397 cells, and run R11 derived its own width in the same way.
 
-The outline joins the specification's limits at RTL freeze. Until then a
-netlist whose utilization drifts more than two points from 63% fails the
-floorplan check.
+The outline is fixed at RTL freeze from the frozen netlist of 85,814 cells
+(run R18): standard cells of 12,153.2 um2 and a scan swap of 20,875 flops
+(1,521.8 um2) give A = 13,674.9 um2, the macros with halos and pin channels
+take M = 48,020.5 um2, and (M + A) / 0.63 = 69,726.8 um2 over a core height
+of 168.75 um asks for 413.19 um, which the 0.54 um step makes 413.64 um.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - core
+     - 413.64 x 168.75 um, origin at (2.16, 2.16) um
+   * - die
+     - 417.96 x 173.07 um
+   * - free area, the core less the macros with halos
+     - 21,778.7 um2
+   * - utilization on the floorplan
+     - 62.8%
+   * - regions, west to east (x0 and length in um)
+     - west 0.00 and 0.54, fetch 0.54 and 87.48, lanes 88.02 and 189.76,
+       completion 277.78 and 135.86
+
+The floorplan stage still derives the width and reports it, and keeps the
+frozen 413.64 um. A netlist whose utilization drifts more than two points
+from 63% fails the floorplan check.
 
 Regions
 -------
