@@ -224,6 +224,61 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 15,677
      - `R14 and R15 <r14-r15.rst>`__
+   * - R17
+     - commit 98affc3, 85,459 cells
+     - core 413.10 x 168.75
+     - final, after the ECO
+     - func +45.5, bist +45.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 15,679
+     - `R17 to R19 <r17-r19.rst>`__
+   * - R18
+     - commit b2f8d91, 85,814 cells
+     - core 413.64 x 168.75
+     - route, stopped in the ECO
+     - \-
+     - \-
+     - \-
+     - 0
+     - 43
+     - \-
+     - `R17 to R19 <r17-r19.rst>`__
+   * - R19
+     - commit 2ed1803, 85,814 cells (R18b the same)
+     - core 413.64 x 168.75, frozen
+     - final, after the ECO
+     - func +8.0, bist +8.0
+     - 0
+     - +10.3 (shift at SS +2.1)
+     - 0
+     - 0
+     - 15,626
+     - `R17 to R19 <r17-r19.rst>`__
+   * - S3
+     - R19 (frozen RTL b2f8d91), testbench 894fe2e
+     - core 413.64 x 168.75
+     - whole sign-off run
+     - func and bist -1.2 at SS, +147 at TT
+     - -1.2
+     - +9.8 (shift at SS +7.8)
+     - \-
+     - deck: pass
+     - 15,626
+     - `S3 <s3.rst>`__
+   * - D19
+     - R19
+     - core 413.64 x 168.75
+     - DRC alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - deck: pass
+     - \-
+     - `S3 <s3.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
