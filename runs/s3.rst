@@ -102,7 +102,20 @@ testbench's record holds no write, before the first ready at cycle 2082.
 The synthesized netlist passes from the same starts, and the final netlist
 from the other two seeds and from all ones. The final netlist is proved
 equal to the RTL from a common state, so the difference lies in what the
-random start leaves after reset; the cause was not found in this run.
+random start leaves after reset. The same start run again with the
+testbench's trace shows its doorbell sender, read slave, engine model and
+write slave all putting traffic on their links at cycles 2067 to 2069,
+before the testbench has configured anything::
+
+    cycle 2067: db beat 00000278
+    cycle 2067: R id cb resp 0 last 1
+    cycle 2068: cpl xid 77
+    cycle 2068: B id 2 resp 0
+    ERROR cycle 2068 port wm_b: write response on ID 2 with no write open
+
+So the state that the testbench's models keep through reset from a random
+start is the first suspect, and the netlist's readies at that time the
+second. The cause was not found in this session.
 
 Not judged
 ----------
