@@ -98,7 +98,7 @@ the specification's estimate, so the figure is an estimate too.
 
 The resets run fails on the final netlist from random start seed 1, with two
 write responses (IDs 2 and 1, cycles 2068 and 2069) for which the
-testbench's record holds no write, before the first ready at cycle 2082.
+testbench's record holds no write.
 The synthesized netlist passes from the same starts, and the final netlist
 from the other two seeds and from all ones. The final netlist is proved
 equal to the RTL from a common state, so the difference lies in what the
@@ -113,9 +113,20 @@ before the testbench has configured anything::
     cycle 2068: B id 2 resp 0
     ERROR cycle 2068 port wm_b: write response on ID 2 with no write open
 
-So the state that the testbench's models keep through reset from a random
-start is the first suspect, and the netlist's readies at that time the
-second. The cause was not found in this session.
+The doorbell, the R beat with ID 0xcb and the completion with exchange ID 77
+are the transfers that the resets run leaves waiting on purpose through the
+power-on reset, and each is taken at the first ready as the run expects.
+The two write responses are not. The run keeps the links live through the
+power-on reset (``bus_reset`` stays low), and the write master's
+``wm_awvalid`` and ``wm_wvalid`` flops are cleared only through the
+synchronized reset and a registered clear, so they hold their random
+power-up state for the first three or four cycles. The write slave then takes writes on lanes 2 and 1
+that the testbench's monitors, which start once ``rst_n`` is high, never
+record, and answers them once ``wm_bready`` rises after the sweep. The
+synthesized netlist's random starts happened to power up with both valids
+low. AXI asks a master to hold its valid outputs low during reset, so the
+fix is an RTL change that holds them low from the reset pin itself. It is
+not made, and the miss stays listed.
 
 Not judged
 ----------
