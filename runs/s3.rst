@@ -144,8 +144,10 @@ Verdict and pending list
 
 The verdict is FAIL on slack, gatesim and IR drop. The three misses were put
 on the pending list while the run went on, after it had started, and S3
-judged them as failures. The list now holds each of them with its figure;
-whether its rows cover them is shown only by the next run of these checks,
-which has not been made. Every other check passed, among them DRC on the kit's deck
+judged them as failures. The list now holds each of them with its figure.
+A run of the slack check alone on the same layout afterwards
+(``--only slack -j 5``, 25 minutes) read both slack misses as covered by
+their rows and ended ``SIGNOFF PARTIAL ... open: slack``. The IR drop and
+gatesim rows were not run again. Every other check passed, among them DRC on the kit's deck
 (M6.W.2 is gone with the 0.576 um M8 straps), LVS, routing, crossings,
 structure, equivalence, coverage, mutants and the goals.
