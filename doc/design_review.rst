@@ -9,7 +9,9 @@ R12). A second review of the fixed plan added four cases (C1 to C4). The first
 routing trial then showed that no macro of the kit can lie (L1), which
 changed the floorplan and was reviewed in the same way, and a later global
 route showed that two lanes stacked in one column leave too few east-west
-tracks (L2). Every fix below is part of the Farsund-WQS Specification, and
+tracks (L2). The first full pass added a pin-access finding at the
+function-state macros (L3) and two findings of the sign-off run (V1, V2).
+Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
 workload, ordering, errors and resets also pass with seeds 2 and 3. Flow
@@ -217,3 +219,32 @@ runs are named as in *Runs*.
        column.
      - Global routing passes in runs R10 and R11, and run R11 routes with
        no overflow and no DRC marker.
+   * - L3
+     - medium
+     - On the frozen outline the east function-state macro moved by 0.528 um
+       and kept its pin edge on the M5 grid, but an M3 track fell 11 nm
+       inside the edge. The router left 43 markers at its pins, and routing
+       its 187 nets again from scratch left 56.
+     - Each function-state macro also keeps an M3 track 1 nm outside its pin
+       edge, moving by whole M5 pitches.
+     - Run R18 stops in the ECO on the markers. Runs R18b and R19 route with
+       no marker.
+   * - V1
+     - medium
+     - Synthesis built the reset select of ``reset_sync`` with the consensus
+       term of the select, so with ``test_mode`` at 0 the reset pin still
+       reached 1,407 registers in func mode, which is not the structure of a
+       synchronized reset.
+     - The two terms of the select are kept apart in the RTL, and the pin
+       meets ``test_mode`` at one AND gate.
+     - Sign-off crossings fail on run R17 and pass on runs R18b and S3.
+   * - V2
+     - medium
+     - The valid outputs of the AXI write master are cleared only through
+       the synchronized reset, so for the first three or four cycles after
+       power-up they hold their random state. A slave that is not held in
+       reset then takes writes that were never posted.
+     - Not fixed yet. The valid outputs are to be held low from the reset
+       pin, as AXI asks of a master in reset.
+     - The resets run fails on the final netlist from one random start in
+       run S3 and stands in the pending list.
