@@ -9,6 +9,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n is asynchronous and, with test_mode at 0, reaches only the first flop of its synchronizer
+# and the gates that hold the handshake outputs low, so the bound also covers the path to those ports
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]

@@ -39,7 +39,8 @@ Clocks and resets
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous at the pin
+     - core reset, active low, asynchronous at the pin, which also holds
+       every valid and ready output of the core links low while it is low
    * - ``hclk``
      - in
      - 1

@@ -162,7 +162,12 @@ are active low and asynchronous at the pin. Each passes through its own
 synchronous reset (``rst`` and ``hrst``). Both edges are therefore
 synchronous, and the internal reset follows the pin by two or three cycles of
 its clock. No flop has an asynchronous reset, because no ASAP7 scan flop
-offers one. With ``test_mode`` set the synchronizer is bypassed and the reset
+offers one. The nine handshake outputs of the core (``db_ready``,
+``rm_arvalid``, ``rm_rready``, ``wm_awvalid``, ``wm_wvalid``, ``wm_bready``,
+``irq_valid``, ``wqe_valid`` and ``cpl_ready``) are gated with ``rst_n``
+itself, so they are low in every cycle in which the pin is low, from
+power-up on, as AXI asks of an interface in reset. Their registers keep their
+power-up state until the internal reset reaches them. With ``test_mode`` set the synchronizer is bypassed and the reset
 follows the pin directly, so scan test controls it.
 
 Macro contents survive both resets. The initialization sweep after a core

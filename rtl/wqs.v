@@ -331,6 +331,30 @@ module wqs #(
     .bist_fail(bist_fail)
   );
 
+  // handshake outputs
+  // Every valid and ready output is held low from the pin, because their registers keep their
+  // power-up state until the synchronized reset reaches them, and a partner out of reset would
+  // take that state as a transfer.
+  wire db_ready_core;
+  wire rm_arvalid_core;
+  wire rm_rready_core;
+  wire wm_awvalid_core;
+  wire wm_wvalid_core;
+  wire wm_bready_core;
+  wire irq_valid_core;
+  wire wqe_valid_core;
+  wire cpl_ready_core;
+
+  assign db_ready = db_ready_core & rst_n;
+  assign rm_arvalid = rm_arvalid_core & rst_n;
+  assign rm_rready = rm_rready_core & rst_n;
+  assign wm_awvalid = wm_awvalid_core & rst_n;
+  assign wm_wvalid = wm_wvalid_core & rst_n;
+  assign wm_bready = wm_bready_core & rst_n;
+  assign irq_valid = irq_valid_core & rst_n;
+  assign wqe_valid = wqe_valid_core & rst_n;
+  assign cpl_ready = cpl_ready_core & rst_n;
+
   // partitions
   fetch_ctrl #(
     .LANES(LANES)
@@ -343,9 +367,9 @@ module wqs #(
     .run(control_run),
     .quiesce(control_quiesce),
     .db_valid(db_valid),
-    .db_ready(db_ready),
+    .db_ready(db_ready_core),
     .db_data(db_data),
-    .rm_arvalid(rm_arvalid),
+    .rm_arvalid(rm_arvalid_core),
     .rm_arready(rm_arready),
     .rm_araddr(rm_araddr),
     .rm_arid(rm_arid),
@@ -353,7 +377,7 @@ module wqs #(
     .rm_arsize(rm_arsize),
     .rm_arburst(rm_arburst),
     .rm_rvalid(rm_rvalid),
-    .rm_rready(rm_rready),
+    .rm_rready(rm_rready_core),
     .rm_rdata(rm_rdata),
     .rm_rid(rm_rid),
     .rm_rresp(rm_rresp),
@@ -422,27 +446,27 @@ module wqs #(
     .init_index(init_index),
     .scan_en(scan_en),
     .quiesce(control_quiesce),
-    .wm_awvalid(wm_awvalid),
+    .wm_awvalid(wm_awvalid_core),
     .wm_awready(wm_awready),
     .wm_awaddr(wm_awaddr),
     .wm_awid(wm_awid),
     .wm_awlen(wm_awlen),
     .wm_awsize(wm_awsize),
     .wm_awburst(wm_awburst),
-    .wm_wvalid(wm_wvalid),
+    .wm_wvalid(wm_wvalid_core),
     .wm_wready(wm_wready),
     .wm_wdata(wm_wdata),
     .wm_wstrb(wm_wstrb),
     .wm_wlast(wm_wlast),
     .wm_bvalid(wm_bvalid),
-    .wm_bready(wm_bready),
+    .wm_bready(wm_bready_core),
     .wm_bid(wm_bid),
     .wm_bresp(wm_bresp),
-    .irq_valid(irq_valid),
+    .irq_valid(irq_valid_core),
     .irq_ready(irq_ready),
     .irq_function(irq_function),
     .irq_vector(irq_vector),
-    .wqe_valid(wqe_valid),
+    .wqe_valid(wqe_valid_core),
     .wqe_ready(wqe_ready),
     .wqe_data(wqe_data),
     .wqe_last(wqe_last),
@@ -450,7 +474,7 @@ module wqs #(
     .wqe_function(wqe_function),
     .wqe_queue(wqe_queue),
     .cpl_valid(cpl_valid),
-    .cpl_ready(cpl_ready),
+    .cpl_ready(cpl_ready_core),
     .cpl_data(cpl_data),
     .cpl_xid(cpl_xid),
     .rdat_valid(rdat_valid),
