@@ -431,7 +431,7 @@ module wqs_tb;
   endfunction
 
   function automatic bit blocking_window();
-    return reset_low >= 5 || bist_high >= 5 || (window_open && since_release < SWEEP_CYCLES);
+    return bist_high >= 5 || (window_open && since_release < SWEEP_CYCLES);
   endfunction
 
   function automatic void clear_link_state();
@@ -487,6 +487,18 @@ module wqs_tb;
       since_release = 0;
       ready_seen = '0;
       release_cycle = cycle;
+    end
+
+    // handshake outputs in core reset
+    // compared four-state from the first cycle on, so a flop still at its power-up value fails
+    if (!rst_n) begin
+      if (cpl_ready !== 1'b0 || wm_bready !== 1'b0 || rm_rready !== 1'b0 || db_ready !== 1'b0)
+        rule("ready", "reset ready", $sformatf("ready not low in core reset (cpl %0d b %0d r %0d db %0d), cycle %0d of the reset",
+                                cpl_ready, wm_bready, rm_rready, db_ready, reset_low));
+      if (rm_arvalid !== 1'b0 || wm_awvalid !== 1'b0 || wm_wvalid !== 1'b0 || wqe_valid !== 1'b0 ||
+          irq_valid !== 1'b0)
+        rule("valid", "reset valid", $sformatf("valid not low in core reset (ar %0d aw %0d w %0d wqe %0d irq %0d), cycle %0d of the reset",
+                                rm_arvalid, wm_awvalid, wm_wvalid, wqe_valid, irq_valid, reset_low));
     end
 
     if (blocking_window()) begin
