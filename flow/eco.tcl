@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
 # Setup is repaired again after hold, because hold buffers on the BIST paths into the
 # macros also lengthen their setup paths.
 global_route -start_incremental
-repair_each_mode -setup -setup_margin 0
+repair_each_mode -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
 hold_on_reset_ports
@@ -76,7 +76,7 @@ repair_design -slew_margin $slew_margin
 repair_each_mode -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-repair_each_mode -setup -setup_margin 0
+repair_each_mode -setup -setup_margin $eco_setup_margin
 # the setup repair can leave a new long wire behind a small driver (R15: 452 ps at
 # rebuffer13951/A against 320 ps), so the limits are repaired once more with every
 # test input free

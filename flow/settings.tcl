@@ -91,6 +91,8 @@ set top_signal_layer M7
 # which its technology LEF does not state.
 set rail_width 0.018
 set strap(M5) {width 0.12 spacing 0.072 pitch 10.8 offset 2.16}
+# a pair every 40 M5 tracks over the register files, clear of their pin edge
+set strap(M5_regfile) {width 0.12 spacing 0.072 pitch 1.92 offset 1.056}
 # the via stacks from M5 to M8 take the M8 width for their M6 pads, which rule M6.W.2 of the
 # kit's deck limits to 640 nm
 set strap(M8) {width 0.576 spacing 1.584 pitch 4.32 offset 1.08}
@@ -134,6 +136,8 @@ set slew_margin 10
 set route_layer_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 5
+# sign-off's extraction read 9.2 ps less than the flow's on the worst path of run S3
+set eco_setup_margin 12
 set rcx_rules $platform/rcx_patterns.rules
 
 # final
