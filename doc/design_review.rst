@@ -242,9 +242,13 @@ runs are named as in *Runs*.
      - medium
      - The valid outputs of the AXI write master are cleared only through
        the synchronized reset, so for the first three or four cycles after
-       power-up they hold their random state. A slave that is not held in
-       reset then takes writes that were never posted.
-     - Not fixed yet. The valid outputs are to be held low from the reset
-       pin, as AXI asks of a master in reset.
-     - The resets run fails on the final netlist from one random start in
-       run S3 and stands in the pending list.
+       power-up they hold their random state, and at a later reset their
+       last state. A slave that is not held in reset then takes writes that
+       were never posted. The other valid and ready outputs behave alike.
+     - The nine handshake outputs (every valid and ready of the core links)
+       are ANDed with ``rst_n``, so they are low in every cycle in which the
+       pin is low, as AXI asks of an interface in reset.
+     - Every run checks the nine outputs low, four-state, in each cycle of a
+       core reset from power-up on. The RTL before the fix fails the resets
+       run that way, and the resets run failed on the final netlist from one
+       random start in run S3.

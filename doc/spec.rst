@@ -1447,15 +1447,20 @@ rails and the macros need them.
      - standard-cell rails
    * - M5
      - straps at 10.8 um pitch that pick up the rails and reach the M4
-       supply pins of every macro
+       supply pins of the SRAMs, and a pair every 1.92 um over each register
+       file
    * - M8
      - mesh at 4.32 um pitch
    * - M9
      - mesh at 21.6 um pitch, with the block's supply pins
 
-The static IR drop is at most 3% per rail (19 mV at 0.63 V). The macro powers
-used for the analysis are estimates, 4 mW for each 256x128 or 2048x39 macro
-and 2 mW for each smaller one, which gives 98 mW for the 31 macros. The clock
+The static IR drop is at most 3% per rail (21 mV at the typical 0.7 V, the
+corner of the analysis). The macros' own power views are taken with an
+estimate added to each instance, 4 mW for each 256x128 or 2048x39 macro and
+2 mW for each smaller one (98 mW for the 31 macros). The register files are
+only 6 to 8 um wide, so the core's straps would cross each with one pair at
+most, and the current of a whole macro would run along its thin M4 pins to
+that pair. Their own macro grid keeps the pin runs under 2 um. The clock
 enters mid-north, and the SRAM clock pins join the register tree rather than
 a tree of their own.
 
