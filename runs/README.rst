@@ -279,6 +279,39 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - \-
      - `S3 <s3.rst>`__
+   * - R20
+     - commit 7ee9f6a, 85,943 cells
+     - core 413.64 x 168.75, frozen
+     - final, after the ECO
+     - func +33.1, bist +26.7
+     - 0
+     - +10.1 (shift at SS +7.8)
+     - 0
+     - 0
+     - 15,779
+     - `R20, T20 and S4 <r20-s4.rst>`__
+   * - T20
+     - R20
+     - core 413.64 x 168.75
+     - slack, IR drop, crossings and electrical alone
+     - func and bist +33.4 at SS
+     - 0
+     - +9.8
+     - \-
+     - \-
+     - 15,779
+     - `R20, T20 and S4 <r20-s4.rst>`__
+   * - S4
+     - R20 (RTL b3e0033), testbench 677a0aa
+     - core 413.64 x 168.75
+     - whole sign-off run, SIGNOFF PASS
+     - func and bist +33.4 at SS, +159 at TT
+     - 0
+     - +9.8 (shift at SS +10.2)
+     - \-
+     - deck: pass
+     - 15,779
+     - `R20, T20 and S4 <r20-s4.rst>`__
    * - S2
      - commit 4cb65cc
      - \-

@@ -7,16 +7,16 @@ wqs,bench_same_function_grant_cycles,2
 wqs,bench_stalled_guest_entries_per_kcycle,411
 wqs,bench_workload_window_end_ns,57016
 wqs,bench_workload_window_start_ns,51304
-wqs,cell_area_um2,15626.2
+wqs,cell_area_um2,15778.9
 wqs,core_area_um2,69801.8
 wqs,die_area_um2,72336.3
-wqs,excepted_endpoints,1292
+wqs,excepted_endpoints,1304
 wqs,exceptions,17
-wqs,hold_slack_ns,0.007801
+wqs,hold_slack_ns,0.009841
 wqs,max_delays_ns,3.452
 wqs,period_ns,0.952
-wqs,power_mw,252.125
-wqs,setup_slack_ns,-0.0012
-wqs,synth_cells,85783
-wqs,timed_endpoints,136506
-wqs,wire_length_um,1.32917e+06
+wqs,power_mw,252.35
+wqs,setup_slack_ns,0.033397
+wqs,synth_cells,85912
+wqs,timed_endpoints,136395
+wqs,wire_length_um,1.3834e+06
