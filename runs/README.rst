@@ -312,6 +312,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 15,779
      - `R20, T20 and S4 <r20-s4.rst>`__
+   * - D20
+     - R20
+     - core 413.64 x 168.75
+     - DRC alone, seeds 2 and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - deck: pass
+     - \-
+     - `R20, T20 and S4 <r20-s4.rst>`__
    * - S2
      - commit 4cb65cc
      - \-

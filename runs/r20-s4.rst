@@ -135,3 +135,13 @@ deck ran on 152 of the die's 756 windows and did not judge 68,239 markers in
 14 rules that stock blocks break too. Activity for power comes from a run
 without cell delays, so glitch power is left out. The seven surviving
 mutants are the same as in S3.
+
+D20: other DRC windows
+----------------------
+
+The deck reads 152 of the die's 756 windows in a run, drawn by the seed. Two
+more runs of the DRC check alone on R20 drew other windows
+(``signoff run --only drc --seed 2`` and ``--seed 3``, ``-j 6``, 29 and 25
+minutes). Both passed, with 68,363 and 68,471 markers in the 14 rules that
+stock blocks break too. How far the three draws overlap was not worked out,
+so at least 152 and at most 456 windows have been read.
