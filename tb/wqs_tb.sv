@@ -503,10 +503,10 @@ module wqs_tb;
 
     if (blocking_window()) begin
       if (ready_now != 0)
-        rule("ready", "blocked ready", $sformatf("ready asserted during reset or sweep (cpl %0d b %0d r %0d db %0d), %0d cycles after release",
+        rule("ready", "blocked ready", $sformatf("ready asserted in the sweep window or BIST (cpl %0d b %0d r %0d db %0d), %0d cycles after release",
                                 cpl_ready, wm_bready, rm_rready, db_ready, since_release));
       if (rm_arvalid || wm_awvalid || wm_wvalid || wqe_valid || irq_valid)
-        rule("valid", "blocked valid", $sformatf("valid asserted during reset or sweep (ar %0d aw %0d w %0d wqe %0d irq %0d)",
+        rule("valid", "blocked valid", $sformatf("valid asserted in the sweep window or BIST (ar %0d aw %0d w %0d wqe %0d irq %0d)",
                                 rm_arvalid, wm_awvalid, wm_wvalid, wqe_valid, irq_valid));
     end else if (!window_open && reset_low == 0 && bist_high == 0 && rst_n && !bist_en) begin
       if (!rm_rready) rule("rm_r", "rready", "rm_rready low outside reset, sweep and BIST");
@@ -1101,6 +1101,22 @@ module wqs_tb;
     return text;
   endfunction
 
+  // every grant, void or not, has come back once traffic has settled
+  task automatic check_outstanding(input string phase);
+    bit checked[FUNCTIONS];
+    foreach (active[i]) begin
+      int f;
+      bit [127:0] word;
+      f = active[i] / 8;
+      if (checked[f]) continue;
+      checked[f] = 1;
+      ctx_read(TARGET_FUNCTION_A, f, word);
+      if (word[25:13] != 13'(model.fs[f].outstanding))
+        fail("ahb", $sformatf("%s: function %0d outstanding reads %0d after the drain, the model expects %0d", phase,
+                              f, word[25:13], model.fs[f].outstanding));
+    end
+  endtask
+
   // waits until everything produced has been delivered, completed, posted and consumed
   task automatic drain(input int limit_cycles, input string phase);
     longint start;
@@ -1127,6 +1143,7 @@ module wqs_tb;
     end
     model.leftovers(lines);
     foreach (lines[i]) fail("end", $sformatf("%s: %s", phase, lines[i]));
+    check_outstanding(phase);
   endtask
 
   task automatic wait_until_delivered(input int q, input longint count, input int limit_cycles, input string what);
