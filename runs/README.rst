@@ -323,6 +323,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - \-
      - `R20, T20 and S4 <r20-s4.rst>`__
+   * - F21
+     - R20, testbench 2ea052e
+     - core 413.64 x 168.75
+     - function checks and gatesim alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `R20, T20 and S4 <r20-s4.rst>`__
    * - S2
      - commit 4cb65cc
      - \-

@@ -145,3 +145,29 @@ more runs of the DRC check alone on R20 drew other windows
 minutes). Both passed, with 68,363 and 68,471 markers in the 14 rules that
 stock blocks break too. How far the three draws overlap was not worked out,
 so at least 152 and at most 456 windows have been read.
+
+F21: the function checks on the sharpened testbench
+---------------------------------------------------
+
+After S4 the testbench gained a check of every active function's
+outstanding count against the reference model after each drain, and the
+blocked-window messages now name the sweep window and BIST (commit
+2ea052e). F21 is ``signoff run --only lock,design,bench,coverage,mutants,gatesim
+-j 14`` with that testbench on R20 (37 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  bench        15 of 15 items passed, 1093 s
+    PASS  coverage     3 of 3 items passed, 1215 s
+    PASS  mutants      2 of 2 items passed, 1616 s
+    PASS  gatesim      22 of 22 items passed, 2206 s
+
+The bench figures, coverage (lines 98.9%, branches 98.1%) and mutant counts
+(26 of 30, 17 of 20) equal S4's, and the same seven mutants survive. Two of
+the three control-logic survivors were judged equivalent at the ports by
+reading ``sq_ctx_bank``, where ``s1_kind`` and ``s1_value`` are read only
+through paths qualified by ``s1_valid``. The third inverts the void-queue
+insert condition of entry 2 (the constant 2 in the mutated netlist's
+compare), and needs three voids queued at once, which no run reaches. The
+layout checks were not run again, because the testbench does not enter the
+layout.
