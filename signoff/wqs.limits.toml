@@ -93,3 +93,10 @@ max = 2
 [[goal]]
 figure = "bench_bist_macros_passed"
 min = 31
+
+# outline fixed at RTL freeze by the 63% rule on the frozen netlist:
+# die 417.96 x 173.07 um (core 413.64 x 168.75 um)
+[[goal]]
+figure = "die_area_um2"
+min = 72330
+max = 72340
