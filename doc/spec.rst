@@ -1122,6 +1122,17 @@ needs 168.60 um with a closed halo above and below, which is 625 rows of
 cells at 63% of the area that the macros and their halos leave, which makes
 the outline about 2.4 to 1.
 
+The floorplan check measures the outline's aspect ratio against the
+requirements' 4:1, within 5%, and the orientation of each 2048x39 macro
+against the long axis, on the floorplan, the placed design and the final
+layout. Both fail (2.41:1, both macros standing), and both stand open in the
+sign-off pending list with their figures and cause. The chip floorplan must
+therefore provide a slot of 417.96 x 173.07 um for each port instance
+(72,336 um2) instead of a 4:1 slot. The north and south neighbours see an
+edge of 417.96 um, so their facing pin rows must fit that length, and the
+four instances of the quad-port controller stack 173.07 um apart, not about
+105 um.
+
 Every macro has all its signal pins on one edge, on M4. That edge faces a
 channel and the other three edges are closed.
 

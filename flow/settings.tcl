@@ -30,6 +30,11 @@ set target_utilization 63.0
 set utilization_tolerance 2.0
 set placed_utilization_max 70.0
 
+# the specification's outline, which the standing macros miss (design review L1)
+set target_aspect 4.0
+set aspect_tolerance 0.05
+set lying_masters {fakeram7_2048x39}
+
 # share of the standard-cell area that each region holds, in percent, with every gate
 # counted in the unit of the registers that it connects
 set logic_share {west 3.1 fetch 36.5 lanes 38.6 completion 21.8}

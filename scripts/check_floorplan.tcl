@@ -9,15 +9,33 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 set failures 0
+set listed_failures 0
 set report [open $report_dir/check_floorplan.txt w]
-proc verdict {ok what} {
-    global failures report
+proc verdict {ok what {key ""}} {
+    global failures listed_failures report pending_keys
     set line "[expr {$ok ? {pass} : {FAIL}}] $what"
-    puts $report $line
-    puts $line
-    if {!$ok} {
+    if {!$ok && $key ne "" && $key in $pending_keys} {
+        append line " (listed in signoff/pending as $key)"
+        incr listed_failures
+    } elseif {!$ok} {
         incr failures
     }
+    puts $report $line
+    puts $line
+}
+
+# a miss counts as open, not failed, only under its own key in the pending list
+set pending_keys {}
+set pending_path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_path]} {
+    set pending_file [open $pending_path]
+    while {[gets $pending_file line] >= 0} {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} {
+            lappend pending_keys $key
+        }
+    }
+    close $pending_file
 }
 
 # outline: core height from the tallest macro with its closed halos, core width from the
@@ -47,6 +65,9 @@ verdict [expr {abs([microns [$core dx]] - $core_width) < 0.01 && abs([microns [$
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {$ratio > 1.0}] [format "outline %.2f x %.2f um, aspect %.2f, long edges north and south" \
     [microns [$die dx]] [microns [$die dy]] $ratio]
+verdict [expr {abs($ratio - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
+    [format "outline aspect %.2f:1 against the specification's %.0f:1 (within %.0f %%)" \
+        $ratio $target_aspect [expr {100 * $aspect_tolerance}]] floorplan_outline
 
 # utilization against the area left by macros and halos
 set figures [utilization_figures]
@@ -90,6 +111,11 @@ foreach {role master pattern region} $macro_roles {
         set edge [pin_edge $inst]
         set orient [$inst getOrient]
         verdict [expr {$orient in {R0 MY}}] "$name stands ($orient)"
+        if {$master in $lying_masters} {
+            verdict [expr {($x1 - $x0) > ($y1 - $y0)}] \
+                [format "%s lies along the long axis, as the specification asks (%.2f x %.2f um, %s)" \
+                    $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $orient] floorplan_lying_macros
+        }
         set reach [expr {$channel / 2}]
         switch $edge {
             west  { set front [list [expr {$x0 - $reach}] $y0 $x0 $y1] }
@@ -336,7 +362,11 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
 
 close $report
 if {$failures > 0} {
-    puts "check_floorplan: $failures checks failed"
+    puts "check_floorplan: $failures checks failed, $listed_failures more listed in signoff/pending"
     exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$listed_failures > 0} {
+    puts "check_floorplan: no unlisted failure, $listed_failures checks failed that signoff/pending lists"
+} else {
+    puts "check_floorplan: all checks passed"
+}
