@@ -1130,8 +1130,8 @@ sign-off pending list with their figures and cause. The chip floorplan must
 therefore provide a slot of 417.96 x 173.07 um for each port instance
 (72,336 um2) instead of a 4:1 slot. The north and south neighbours see an
 edge of 417.96 um, so their facing pin rows must fit that length, and the
-four instances of the quad-port controller stack 173.07 um apart, not about
-105 um.
+slot is 173.07 um tall where a 4:1 slot of the same area would be
+537.9 x 134.5 um.
 
 Every macro has all its signal pins on one edge, on M4. That edge faces a
 channel and the other three edges are closed.
