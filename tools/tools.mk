@@ -6,6 +6,7 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 4
 EQUIV_THREADS ?= 4
+VIEWS_THREADS ?= 2
 
 # synthesis
 SYNTH_SCRIPT := tools/synth.tcl
@@ -14,6 +15,10 @@ synthesize = $(GATESYN) --run-record $(1) $(SYNTH_SCRIPT)
 # place and route, one session a stage
 HOOK_DIR := tools/hooks
 pnr_stage = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2) flow/$(1).tcl
+
+# a session on the final layout, such as a hand-off view; its own thread count keeps the
+# stages' input digests unchanged
+pnr_script = VIEWS_THREADS=$(VIEWS_THREADS) $(LAYPNR) -no_init -no_splash -exit -threads $(VIEWS_THREADS) -log $(2) $(1)
 
 # lint of the synthesizable text
 tool_lint = $(GATESYN) lint --top $(TOP) --rules chip --portable --no-async --rising-only --no-three-state \
