@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv views views-commit signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -200,7 +200,98 @@ bench:
 model:
 	$(MAKE) -f formal/model.mk
 
-signoff: final check-floorplan
+# hand-off views, built from the final layout under build/views
+# Each timing model and each mode's constraints are written in a session of their own. ASAP7
+# has one set of extraction rules, so the SPEF of every corner is the final extraction.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LOG_DIR := $(LOG_DIR)/views
+COMMITTED_VIEWS_DIR := views
+VIEW_MODES := func shift bist
+VIEW_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_CORNERS := ss tt ff
+VIEW_EDGES := north south west
+LIB_TYPICAL := $(call corner_libs,TT)
+view_libs_ss := $(LIB_SLOW)
+view_libs_tt := $(LIB_TYPICAL)
+view_libs_ff := $(LIB_FAST)
+VIEWS_SCRIPTS := flow/settings.tcl flow/query.tcl flow/views/common.tcl
+
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIBS := $(VIEW_MODELS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_PINS := $(VIEW_EDGES:%=$(VIEWS_DIR)/$(TOP)_pins_%.txt)
+VIEW_SCAN := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+SMALL_VIEWS := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_SCAN)
+LARGE_VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS)
+SDC_CHECKS := $(VIEW_MODES:%=$(VIEWS_WORK)/$(TOP)_%.sdc_check)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
+	@test -s $@ || { echo "final: no $(@F) beside $<"; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	ln -sfr $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SPEFS): $(PNR_DIR)/final.spef
+	@mkdir -p $(@D)
+	ln -sfr $< $@
+
+$(VIEW_LEF): $(PNR_DIR)/final.odb flow/views/abstract.tcl $(VIEWS_SCRIPTS)
+	@mkdir -p $(@D) $(VIEWS_LOG_DIR)
+	VIEWS_OUT=$@ $(call pnr_script,flow/views/abstract.tcl,$(VIEWS_LOG_DIR)/abstract.log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/abstract.log; exit 1; }
+	@grep '^abstract check' $(VIEWS_LOG_DIR)/abstract.log
+
+# a mode's constraints as sign-off reads them, and the copies that its models and their comparison read
+$(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_WORK)/$(TOP)_%_model.sdc $(VIEWS_WORK)/$(TOP)_%_ports.sdc \
+  $(VIEWS_WORK)/$(TOP)_%_wrapper.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views/sdc.tcl \
+  $(VIEWS_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_LOG_DIR)
+	VIEWS_MODE=$* VIEWS_SOURCE_SDC=constraints/$*.sdc VIEWS_OUT=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_WORK=$(VIEWS_WORK) \
+	  $(call pnr_script,flow/views/sdc.tcl,$(VIEWS_LOG_DIR)/sdc_$*.log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/sdc_$*.log; exit 1; }
+
+# each standalone SDC read by plain OpenSTA on the netlist and its extraction, which must warn of nothing
+$(VIEWS_WORK)/$(TOP)_%.sdc_check: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_ss.spef \
+  flow/views/sdc_check.tcl
+	@mkdir -p $(@D) $(VIEWS_LOG_DIR)
+	CHECK_SDC=$< CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef CHECK_OUT=$@ \
+	  sta -no_splash -exit flow/views/sdc_check.tcl > $(VIEWS_LOG_DIR)/sdc_check_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/sdc_check_$*.log; exit 1; }
+	@cat $@
+
+define model_rule
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_WORK)/$(TOP)_$(1)_model.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
+  flow/views/model.tcl $(VIEWS_SCRIPTS)
+	@mkdir -p $(VIEWS_LOG_DIR)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(view_libs_$(2))" VIEWS_MODEL_SDC=$$< VIEWS_OUT=$$@ \
+	  $$(call pnr_script,flow/views/model.tcl,$(VIEWS_LOG_DIR)/model_$(1)_$(2).log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/model_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach model,$(VIEW_MODELS),$(eval $(call model_rule,$(firstword $(subst _, ,$(model))),$(lastword $(subst _, ,$(model))))))
+
+$(VIEW_PINS) &: $(PNR_DIR)/final.def scripts/pin_orders.py doc/interface.rst
+	python3 scripts/pin_orders.py --top $(TOP) $(PNR_DIR)/final.def doc/interface.rst $(VIEWS_DIR)
+
+$(VIEW_SCAN): $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt scripts/scan_listing.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_listing.py --top $(TOP) $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt $@
+
+views: $(SMALL_VIEWS) $(LARGE_VIEWS) $(SDC_CHECKS)
+
+# the small views that integration takes, copied into the repository
+views-commit: views
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(SMALL_VIEWS) $(COMMITTED_VIEWS_DIR)/
+
+signoff: final check-floorplan views
 	@status=0; signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
@@ -230,7 +321,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BENCH_DIR) $(BUILD_DIR)/equiv $(BUILD_DIR)/pictures
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BENCH_DIR) $(BUILD_DIR)/equiv $(BUILD_DIR)/pictures \
+	  $(VIEWS_DIR)
 
 # continuous integration: the function checks, the flow at full size, the early sign-off of the
 # placed design and the project's own floorplan and slack checks
