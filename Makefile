@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv views views-commit signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -285,6 +285,35 @@ $(VIEW_SCAN): $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt scripts/scan_listing
 	python3 scripts/scan_listing.py --top $(TOP) $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt $@
 
 views: $(SMALL_VIEWS) $(LARGE_VIEWS) $(SDC_CHECKS)
+
+# port timing through the functional models at SS and FF against the block on its final layout
+COMPARE_CORNERS := ss ff
+PORT_TIMING_REPORT := $(VIEWS_DIR)/$(TOP)_port_timing_func.txt
+
+$(VIEWS_WORK)/$(TOP)_wrapper.v: $(PNR_DIR)/final.v scripts/port_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/port_timing.py wrapper --top $(TOP) $< $@
+
+$(VIEWS_WORK)/flat_func_%.txt: $(VIEWS_WORK)/$(TOP)_func_ports.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
+  flow/views/port_flat.tcl flow/views/port_slacks.tcl
+	VIEWS_LIBS="$(view_libs_$*)" VIEWS_PORT_SDC=$< VIEWS_OUT=$@ \
+	  $(call pnr_script,flow/views/port_flat.tcl,$(VIEWS_LOG_DIR)/port_flat_$*.log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/port_flat_$*.log; exit 1; }
+
+$(VIEWS_WORK)/model_func_%.txt: $(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_WORK)/$(TOP)_wrapper.v \
+  $(VIEWS_WORK)/$(TOP)_func_wrapper.sdc flow/views/port_model.tcl flow/views/port_slacks.tcl
+	VIEWS_LIBS="$(view_libs_$*)" VIEWS_MODEL=$< VIEWS_WRAPPER=$(VIEWS_WORK)/$(TOP)_wrapper.v \
+	  VIEWS_PORT_SDC=$(VIEWS_WORK)/$(TOP)_func_wrapper.sdc VIEWS_OUT=$@ \
+	  sta -no_splash -exit flow/views/port_model.tcl > $(VIEWS_LOG_DIR)/port_model_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/port_model_$*.log; exit 1; }
+
+$(PORT_TIMING_REPORT): $(COMPARE_CORNERS:%=$(VIEWS_WORK)/flat_func_%.txt) \
+  $(COMPARE_CORNERS:%=$(VIEWS_WORK)/model_func_%.txt) scripts/port_timing.py
+	python3 scripts/port_timing.py report --top $(TOP) --mode func --sdc $(VIEWS_WORK)/$(TOP)_func_ports.sdc \
+	  --corners $(COMPARE_CORNERS) --flat $(COMPARE_CORNERS:%=$(VIEWS_WORK)/flat_func_%.txt) \
+	  --model $(COMPARE_CORNERS:%=$(VIEWS_WORK)/model_func_%.txt) --out $@
+
+views-compare: $(PORT_TIMING_REPORT)
 
 # the small views that integration takes, copied into the repository
 views-commit: views
