@@ -14,7 +14,7 @@ read_sdc $::env(VIEWS_SOURCE_SDC)
 set_propagated_clock [all_clocks]
 
 # Written out, the port delays carry their values and the reference pin that the mean clock
-# arrival chose, so the file stands without the helper procedures that computed them.
+# arrival chose, so the file stands without the procedures that computed them.
 set raw [file rootname $out].raw.sdc
 write_sdc -digits 4 $raw
 set lines [read_written $raw {^#|^\s*$}]
