@@ -130,3 +130,24 @@ scheme = "qualified"
 from = ["u_cfg_cdc.core_rdata", "u_cfg_cdc.core_error"]
 to = ["u_ahb_regs.ahb_hrdata", "u_ahb_regs.ctx_data", "u_cfg_cdc.response_error"]
 reason = "read data and error held by the core side from before its acknowledge until the request drops, used by the fabric side only after the synchronized acknowledge"
+
+# hand-off views, each equal to the one just built from the final layout
+[[rebuilt]]
+committed = "views/wqs.lef"
+built = "build/views/wqs.lef"
+
+[[rebuilt]]
+committed = "views/wqs_*.lib"
+built = "build/views/wqs_*.lib"
+
+[[rebuilt]]
+committed = "views/wqs_*.sdc"
+built = "build/views/wqs_*.sdc"
+
+[[rebuilt]]
+committed = "views/wqs_pins_*.txt"
+built = "build/views/wqs_pins_*.txt"
+
+[[rebuilt]]
+committed = "views/wqs_scan_chains.txt"
+built = "build/views/wqs_scan_chains.txt"
