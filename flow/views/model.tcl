@@ -21,7 +21,7 @@ proc block_derates {sdc} {
 
 # The model writer derates the setup and hold checks but not the delay arcs (clock to output,
 # through paths and the clock tree), which the flat timing of the layout does derate, so their
-# delay tables are scaled here. Early times stand in the groups with an sdf_cond.
+# delay tables are scaled here. A group with an sdf_cond holds the early times.
 proc derate_delay_arcs {lines late early} {
     set delay_types {rising_edge falling_edge combinational combinational_rise combinational_fall
         max_clock_tree_path min_clock_tree_path}
