@@ -28,7 +28,20 @@ own output as follows.
 
 The flow therefore adds the M8 straps of both supplies from the special
 wiring (39 straps a net, 0.576 um wide) and keeps the obstructions on M1 to
-M7 only. The abstract of V1 passes with 1,345 signal pins.
+M7 only. The abstract of V1 passes with 1,345 signal pins, and plain OpenROAD
+reads it after the kit's technology LEF as one block of 1,347 terminals and
+7 obstructions.
+
+Pin orders and scan listing
+---------------------------
+
+The north edge has 791 pins, the south edge 423 and the west edge 131. The
+pin-order script failed at first on ports that the interface lists two to a
+row (``cpl_valid``, ``cpl_ready``), and it fails when a port is missing from
+the interface tables. The 16 scan chains hold 1,304 or 1,305 cells, and
+chains 8 and 12 to 15 begin with 2 to 132 hclk cells and a lockup latch. A
+stitch order with positions 10 and 11 of chain 0 swapped stops the listing
+("the netlist and the stitch order part at position 10").
 
 Constraints
 -----------
@@ -64,6 +77,8 @@ is read or no path is constrained. A copy of the func file with one added line
 
 Timing models against the layout
 --------------------------------
+
+Plain OpenSTA reads the models with no warning.
 
 The comparison times the layout flat with its SPEF and the model in a wrapper
 netlist, at SS and FF in func mode, with the port delays of the func
