@@ -62,7 +62,11 @@ bist     4,065     0                 +39.4 ps         +24.9 ps
 Shift mode agrees with the flow's own timing of R20. In func and bist mode
 OpenSTA reads setup 6.3 ps and 12.7 ps better than the flow's timing (+33.1
 and +26.7 ps) on the same SPEF, and sign-off read +33.4 ps with its own
-extraction. That difference was not traced.
+extraction. The flow's timer gives +33.1 ps with the SS corner alone as well.
+On the path into the read address of the function-state macro
+``u_fetch.u_arbiter.u_state_b.u_macro`` it reaches the pin 8.5 ps later
+than OpenSTA, through another branch after the launching flop. The cause was
+not traced.
 
 The first version of the check read the file through ``with_output_to_variable``,
 which drops Tcl errors. It reported 0 commands and an unconstrained design, and
