@@ -29,9 +29,10 @@ def read_netlist(path, top):
     loads = defaultdict(list)
     for statement in match.group(1).split(";"):
         statement = statement.strip()
-        if not statement or statement.split(None, 1)[0] in ("input", "output", "inout", "wire", "assign"):
-            if statement.startswith("assign"):
-                sys.exit(f"scan listing: assign statements are not read: {statement[:80]}")
+        keyword = statement.split(None, 1)[0] if statement else ""
+        if keyword == "assign":
+            sys.exit(f"scan listing: assign statements are not read: {statement[:80]}")
+        if keyword in ("", "input", "output", "inout", "wire"):
             continue
         found = INSTANCE.match(statement)
         if not found:

@@ -41,14 +41,15 @@ proc check_abstract {file supply_nets supply_layers obstructed_layers port_count
         if {[regexp {^\s*PIN (\S+)\s*$} $line -> pin]} {
             dict set pins $pin {}
             set layer ""
-        } elseif {$pin ne "" && [regexp "^\\s*END [regsub -all {[][]} $pin {\\\\&}]\\s*$" $line]} {
+        } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
             set pin ""
         } elseif {[regexp {^\s*OBS\s*$} $line]} {
             set in_obstruction 1
             set layer ""
         } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
             set in_obstruction 0
-        } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {[regexp {^\s*LAYER (\S+)} $line -> found_layer]} {
+            set layer $found_layer
         } elseif {[regexp {^\s*RECT } $line]} {
             if {$in_obstruction} {
                 dict incr obstructions $layer
