@@ -572,13 +572,16 @@ module cq_ctx #(
     end
   end
 
+  // Every head result is queued, a zero credit too. Head and size of a row that software never
+  // wrote are whatever the macro holds, and a test of the credit would let them reach the SQ
+  // context's request select and from there db_ready.
   message_fifo #(
     .WIDTH(27),
     .DEPTH(2)
   ) u_credits (
     .clk(clk),
     .clear(clear),
-    .push(credit_result_valid & (credit_result != 16'd0)),
+    .push(credit_result_valid),
     .push_data({credit_result_q, 1'b0, credit_result}),
     .pop(credit_valid & credit_ready),
     .head({credit_queue, credit_count}),
