@@ -953,6 +953,22 @@ reaching the queue after it, is void. Reads already sent complete and their
 entries are delivered. A head doorbell for a disabled CQ writes the head and
 returns credit as for an enabled one.
 
+A queue whose context words have not been written since power-up or BIST is
+disabled, because the sweep clears the enable bit of every SQ and CQ row.
+Any guest can ring such a queue, and a testbench sees the following:
+
+- ``db_ready`` follows the room in the doorbell FIFOs as for any other
+  doorbell, and both beats are taken. It does not become unknown in
+  four-state simulation.
+- Nothing follows on ``rm_``, ``wqe_``, ``wm_`` or ``irq_``, and no counter
+  or ``ERROR`` bit changes.
+- A tail doorbell writes the SQ row's tail, masked to the size that the row
+  holds. A head doorbell writes the CQ row's head the same way and adds
+  (new head - old head) mod size, reckoned from the row's old head and size,
+  to the paired SQ's credit. These fields are arbitrary until software
+  writes the words, and software writes every field, the credit included,
+  when it sets up the pair.
+
 Completions of one queue from several lanes
 -------------------------------------------
 

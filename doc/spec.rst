@@ -332,6 +332,13 @@ weights hold whatever the macros hold, so software must write both function-
 state words of a function, and every context word that it uses, before
 enabling a queue.
 
+A doorbell can still arrive for a queue that software has never written,
+because any guest can ring any queue. Only the row's enable bit, which the
+sweep writes, decides whether anything follows such a doorbell, and no other
+field of the row reaches a valid or ready output. The outcome at the ports
+is given in the Farsund-WQS Interface (section Doorbell for a disabled
+queue).
+
 While ``rst`` is asserted and while the sweep runs, every core-side ready
 output is low and every core-side valid output is low, and ``STATUS`` bit 1
 (init done) reads 0.
@@ -792,6 +799,12 @@ returns the credit its entry had taken. The room bit of a queue is clear
 while its credit is zero, so no queue is fetched without a free CQ slot. A
 guest that stops consuming completions therefore stops only its own queue
 pair, and its entries never hold the shared staging.
+
+Every head doorbell sends its credit message to the SQ context, a zero
+credit too, whether the CQ is enabled or not. No field of the CQ row
+therefore decides whether a message is sent, which matters for a row that
+software has never written, whose head and size hold whatever the macro
+holds. A zero credit costs one SQ bank access and leaves the row as it was.
 
 Doorbell to read address
 ------------------------
