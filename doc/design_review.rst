@@ -11,6 +11,8 @@ changed the floorplan and was reviewed in the same way, and a later global
 route showed that two lanes stacked in one column leave too few east-west
 tracks (L2). The first full pass added a pin-access finding at the
 function-state macros (L3) and two findings of the sign-off run (V1, V2).
+A four-state run that rang queues never written since power-up added V3
+after RTL freeze.
 Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
@@ -252,3 +254,25 @@ runs are named as in *Runs*.
        core reset from power-up on. The RTL before the fix fails the resets
        run that way, and the resets run failed on the final netlist from one
        random start in run S3.
+   * - V3
+     - medium
+     - A head doorbell to a queue whose CQ word was never written since
+       power-up reckons its credit from the row's arbitrary head and size,
+       and the credit message was sent only when that credit was not zero.
+       In four-state simulation the send is unknown, and it spreads through
+       the SQ context's credit buffer and bank select into the tail doorbell
+       FIFO's fill count, so ``db_ready`` becomes unknown. Any guest can ring
+       such a queue. Tail doorbells alone do not show it.
+     - Every head doorbell sends its credit message, a zero credit too, so
+       no context field decides a valid or ready. Gating the message on the
+       CQ's enable bit instead fails the resets run, because head doorbells
+       rung after a core reset must return credit to rows that the sweep has
+       disabled.
+     - A four-state run that rings never-written queues with both kinds
+       after power-up, before and during traffic, makes ``db_ready``
+       unknown on the RTL before the fix (seeds 1 to 3). With the fix it
+       finds no control output unknown, nor does the same run after BIST,
+       which leaves known contents and passed before the fix too. That run
+       is not yet part of the testbench. All eleven testbench runs pass with
+       the fix, with the same 388 and 347 entries per 1,000 cycles as
+       before.
