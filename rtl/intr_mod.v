@@ -46,7 +46,7 @@ module intr_mod (
   output [3:0] bist_error
 );
 
-  // word: [7:0] count threshold, [15:8] timer threshold, [23:16] pending count, [31:24] timer
+  // word: [7:0] count threshold, [15:8] timer threshold, [23:16] pending count, [31:24] timer deadline
   localparam SWEEP = 3'd0;
   localparam CFG_READ = 3'd1;
   localparam CFG_WRITE = 3'd2;
@@ -69,12 +69,14 @@ module intr_mod (
   reg [1:0] read_bank;
   reg [7:0] read_row;
   reg read_forward;
+  reg read_late;
   reg [11:0] read_tag;
   reg merge_valid;
   reg [2:0] merge_code;
   reg [1:0] merge_bank;
   reg [7:0] merge_row;
   reg merge_forward;
+  reg merge_late;
   reg [11:0] merge_tag;
   reg done_valid;
   reg [2:0] done_code;
@@ -85,6 +87,7 @@ module intr_mod (
   reg [11:0] done_tag;
   reg [31:0] fetched;
   reg [31:0] word;
+  reg [31:0] word_late;
 
   // interrupt queue, two pushes a cycle, then the message register
   reg [17:0] irq_entry [0:7];
@@ -184,8 +187,14 @@ module intr_mod (
     .occupied(count_occupied)
   );
 
+  // After three cycles without a timer visit, sweep_due holds configuration and count updates
+  // back until the sweep has taken its word. This bounds the time between two visits of one word
+  // under any completion load.
+  reg [1:0] sweep_wait;
+  reg sweep_due;
+
   assign mod_ready = ~count_occupied[1];
-  assign count_request = count_occupied[0] & count_credit & ~clear;
+  assign count_request = count_occupied[0] & count_credit & ~sweep_due & ~clear;
 
   // configuration, one access at a time
   reg cfg_busy;
@@ -193,8 +202,10 @@ module intr_mod (
   reg [1:0] cfg_bank;
   reg [7:0] cfg_row;
   wire cfg_start;
+  wire cfg_pick;
 
   assign cfg_start = cfg_valid & (cfg_target == 3'd4) & ~cfg_busy & ~hold;
+  assign cfg_pick = cfg_request & ~sweep_due;
 
   always @(posedge clk) begin
     cfg_bank <= cfg_index[4:3] ^ cfg_index[1:0];
@@ -212,17 +223,11 @@ module intr_mod (
     init_row <= init_index[9:2];
   end
 
-  // the timer sweep visits one word in every free cycle and adds the length of the last pass
+  // the timer sweep visits one word in every free cycle and compares the time base with the
+  // deadline that the first completion wrote
   reg [9:0] sweep_index;
-  reg [7:0] cycle_count;
-  reg [7:0] pass_ticks;
-  reg [7:0] timer_step;
-  reg pass_end;
-  wire tick;
-  wire [8:0] pass_ticks_next;
-
-  assign tick = (cycle_count == 8'hff);
-  assign pass_ticks_next = {1'b0, pass_ticks} + {8'd0, tick};
+  reg [16:0] time_base;
+  wire timer_taken;
 
   // operation select: init sweep, configuration, count update, timer visit
   reg op_valid;
@@ -242,7 +247,7 @@ module intr_mod (
       op_code = SWEEP;
       op_bank = init_bank;
       op_row = init_row;
-    end else if (cfg_request) begin
+    end else if (cfg_pick) begin
       op_code = cfg_write ? CFG_WRITE : CFG_READ;
       op_bank = cfg_bank;
       op_row = cfg_row;
@@ -258,14 +263,15 @@ module intr_mod (
     end
   end
 
-  // a word that the op ahead is merging is taken from its merged register, and a word one
-  // step further ahead waits until its write has landed
+  // A word that the op ahead is merging is taken from its merged register, and a word one step
+  // further ahead from that register a cycle later, so a timer visit between two count updates
+  // of one row costs the row no cycle.
   assign forward = read_valid & (read_bank == op_bank) & (read_row == op_row);
   assign stale = merge_valid & (merge_bank == op_bank) & (merge_row == op_row);
   assign port_writing = done_valid & done_write & (done_bank == op_bank);
-  assign op_accept = op_valid & (forward | (~stale & ~port_writing));
+  assign op_accept = op_valid & (forward | stale | ~port_writing);
   assign op_read = op_valid & ~forward & ~stale & ~port_writing;
-  assign count_pop = op_accept & ~init_valid & ~cfg_request & count_request;
+  assign count_pop = op_accept & ~init_valid & ~cfg_pick & count_request;
 
   genvar b;
   generate
@@ -296,25 +302,25 @@ module intr_mod (
     end
   endgenerate
 
+  assign timer_taken = op_accept & (op_code == TIMER);
+
   always @(posedge clk) begin
     if (clear) begin
       sweep_index <= 10'd0;
-      cycle_count <= 8'd0;
-      pass_ticks <= 8'd0;
-      timer_step <= 8'd0;
-      pass_end <= 1'b0;
+      time_base <= 17'd0;
+      sweep_wait <= 2'd0;
+      sweep_due <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
-      pass_end <= op_accept & (op_code == TIMER) & (sweep_index == 10'h3ff);
-      if (op_accept & (op_code == TIMER)) begin
+      time_base <= time_base + 17'd1;
+      if (timer_taken) begin
         sweep_index <= sweep_index + 10'd1;
       end
-      if (pass_end) begin
-        timer_step <= pass_ticks_next[8] ? 8'hff : pass_ticks_next[7:0];
-        pass_ticks <= 8'd0;
-      end else if (~pass_ticks_next[8]) begin
-        pass_ticks <= pass_ticks_next[7:0];
+      if (timer_taken) begin
+        sweep_wait <= 2'd0;
+      end else if (~sweep_due) begin
+        sweep_wait <= sweep_wait + 2'd1;
       end
+      sweep_due <= ~timer_taken & (sweep_due | (sweep_wait == 2'd2));
     end
   end
 
@@ -334,6 +340,7 @@ module intr_mod (
       read_bank <= op_bank;
       read_row <= op_row;
       read_forward <= forward;
+      read_late <= stale & ~forward;
       read_tag <= count_head[21:10];
     end
     if (read_valid) begin
@@ -341,6 +348,7 @@ module intr_mod (
       merge_bank <= read_bank;
       merge_row <= read_row;
       merge_forward <= read_forward;
+      merge_late <= read_late;
       merge_tag <= read_tag;
       fetched <= bank_rdata[read_bank*32 +: 32];
     end
@@ -353,8 +361,13 @@ module intr_mod (
   wire [7:0] pending;
   wire [7:0] timer;
   wire [7:0] pending_plus;
-  wire [8:0] timer_sum;
-  wire [7:0] timer_plus;
+  wire long_unit;
+  wire [7:0] unit_now;
+  wire [7:0] unit_span;
+  wire [7:0] deadline;
+  wire [7:0] overdue;
+  wire timer_armed;
+  wire timer_due;
   wire count_fire;
   wire timer_fire;
   wire [1:0] timer_occupied;
@@ -363,19 +376,30 @@ module intr_mod (
   reg merged_write;
   reg merged_fire;
 
-  assign current = merge_forward ? word : fetched;
+  assign current = merge_forward ? word : merge_late ? word_late : fetched;
   assign count_limit = current[7:0];
   assign timer_limit = current[15:8];
   assign pending = current[23:16];
   assign timer = current[31:24];
   assign pending_plus = (pending == 8'hff) ? 8'hff : pending + 8'd1;
-  assign timer_sum = {1'b0, timer} + {1'b0, timer_step};
-  assign timer_plus = timer_sum[8] ? 8'hff : timer_sum[7:0];
   assign count_fire = (pending_plus >= count_limit);
 
-  // a timer interrupt that finds its queue full waits for the next pass
+  // The deadline is kept in units of 256 cycles for thresholds below 128 and of 512 cycles above,
+  // so that the whole threshold and the overdue window fit the 8-bit field without aliasing. The
+  // field holds the last unit before the interrupt is due, rounded up, so it never comes early.
+  assign long_unit = timer_limit[7];
+  assign unit_now = long_unit ? time_base[16:9] : time_base[15:8];
+  assign unit_span = long_unit ? {1'b0, timer_limit[7:1]} : timer_limit;
+  assign deadline = unit_now + unit_span + {7'd0, long_unit & timer_limit[0]};
+  assign overdue = unit_now - timer;
+
+  // due from 1 to 127 units after the deadline, where 0 and 128 to 255 are still to come
+  assign timer_armed = (pending != 8'd0) & (timer_limit != 8'd0);
+  assign timer_due = timer_armed & ~overdue[7] & (overdue[6:0] != 7'd0);
+
+  // a timer interrupt that finds its queue full is retried at the next visit
   assign timer_room = ~timer_occupied[1] & ~(timer_occupied[0] & done_valid & (done_code == TIMER) & done_fire);
-  assign timer_fire = (timer_limit != 8'd0) & (timer_plus >= timer_limit) & timer_room;
+  assign timer_fire = timer_due & timer_room;
 
   always @* begin
     merged = current;
@@ -391,14 +415,15 @@ module intr_mod (
       COUNT: begin
         merged_fire = count_fire;
         merged[23:16] = count_fire ? 8'd0 : pending_plus;
-        merged[31:24] = count_fire ? 8'd0 : timer;
+        merged[31:24] = count_fire ? 8'd0 : (pending == 8'd0) ? deadline : timer;
       end
       TIMER: begin
-        merged_write = (pending != 8'd0);
-        if (pending != 8'd0) begin
+        // a due word without room moves its deadline to the last unit, so it stays due
+        merged_write = timer_due;
+        if (timer_due) begin
           merged_fire = timer_fire;
           merged[23:16] = timer_fire ? 8'd0 : pending;
-          merged[31:24] = timer_fire ? 8'd0 : timer_plus;
+          merged[31:24] = timer_fire ? 8'd0 : unit_now - 8'd1;
         end
       end
       default: begin
@@ -426,6 +451,9 @@ module intr_mod (
       done_row <= merge_row;
       done_tag <= merge_tag;
       word <= merged;
+    end
+    if (done_valid) begin
+      word_late <= word;
     end
   end
 
@@ -460,7 +488,7 @@ module intr_mod (
     end else begin
       if (cfg_start) begin
         cfg_request <= 1'b1;
-      end else if (op_accept & ~init_valid) begin
+      end else if (op_accept & ~init_valid & cfg_pick) begin
         cfg_request <= 1'b0;
       end
       if (cfg_start) begin
