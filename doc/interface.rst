@@ -575,32 +575,65 @@ Moderation word
        (software)
    * - 15:8
      - timer threshold
-     - in sweeps of 256 clk cycles, 0 disables the timer (software)
+     - in units of 256 clk cycles, 0 disables the timer (software)
    * - 23:16
      - pending count
      - completions counted since the last interrupt (hardware)
    * - 31:24
      - timer
-     - sweeps counted since the last interrupt (hardware)
+     - deadline of the timer, set when the first completion after an
+       interrupt is counted (hardware)
 
 A completion is counted when its write has returned OKAY. An interrupt is due
 when the pending count reaches the count threshold, or when the pending count
-is above 0 and the timer reaches a nonzero timer threshold. Both counts then
-clear. The timer is kept in units of 256 clk cycles. A timer sweep visits the
-moderation words one at a time in the free cycles of the moderation updater. A
-pass over the 1,024 words takes 1,024 cycles when no completions arrive and up
-to about 2,048 under full completion load. Each visit of a word with a nonzero
-pending count adds the length of the previous pass to its timer, saturating at
-255. The first visit after a completion credits a whole pass, so the timer has
-a resolution of one pass in both directions. With a steady completion load a
-timer interrupt comes no earlier than threshold x 256 - 2,304 cycles and no
-later than threshold x 256 + 2,304 cycles after the first completion that it
-counts. A threshold no larger than one pass (4 sweeps when idle) can fire at
-the first visit after the completion. A change of load while a word counts can
-move the interrupt by up to one more pass. The message is sent only when the
-CQ's interrupt enable is set, and with the enable clear the counts still run
-and clear when an interrupt is due. Its ``irq_function`` is the function of
-*q* and its ``irq_vector`` the CQ's vector.
+is above 0 and the timer of a nonzero timer threshold expires. Both counts
+then clear. The message is sent only when the CQ's interrupt enable is set,
+and with the enable clear the counts still run and clear when an interrupt is
+due. Its ``irq_function`` is the function of *q* and its ``irq_vector`` the
+CQ's vector.
+
+The timer starts when the first completion after an interrupt is counted.
+That update reads the timer threshold and writes a deadline into the timer
+field, counted on a free-running time base in units of 256 clk cycles for
+thresholds 1 to 127 and of 512 cycles for thresholds 128 to 255. The deadline
+is rounded up, so at least threshold x 256 cycles pass before it expires. A
+timer sweep visits the 1,024 moderation words in turn and sends the timer
+interrupt of a word with completions pending at its first visit after the
+deadline. The sweep uses the free cycles of the moderation updater, and
+after three cycles without a visit it is served ahead of count updates and
+configuration accesses, so every word is visited at least once in 7,168
+cycles whatever the completion load.
+
+The timer interrupt is timed from the write response (``wm_bvalid`` and
+``wm_bready`` high, ``wm_bresp`` OKAY) of the first completion that it counts
+to the cycle in which its message is taken on ``irq_`` (``irq_valid`` and
+``irq_ready`` high). While ``irq_ready`` is held high it comes within the
+window below under any completion load and any change of load.
+
+.. list-table:: Timer interrupt window, in clk cycles after the write response
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Timer threshold
+     - Earliest
+     - Latest
+   * - 1 to 127
+     - threshold x 256
+     - threshold x 256 + 7,680
+   * - 128 to 255
+     - threshold x 256
+     - threshold x 256 + 8,192
+
+The earliest time holds whatever the load and ``irq_ready`` do. The latest
+time moves out by the cycles in which ``irq_ready`` holds messages back. When
+many CQs expire together, a visit that finds two timer interrupts already
+waiting for their vector lookup leaves the word due and sends it at the next
+visit, which can add up to 7,168 cycles each time.
+
+The deadline is fixed when the first completion is counted. A write of the
+word with the pending count at 0, as software normally makes it, starts the
+counts afresh. A write that leaves the pending count above 0 takes the
+written timer field as the deadline.
 
 A read error on an SQ and a write error on a CQ each send one interrupt on
 that CQ's vector at once, if its interrupt enable is set, without changing

@@ -913,8 +913,76 @@ several writes in flight. It sends the moderation request only after the
 write's B response has returned OKAY, so an interrupt never overtakes the
 entries it counts. ``intr_mod`` serves the moderation requests of all lanes
 through one updater, so no count is lost between lanes, and a timer sweep
-advances the timers of CQs with completions waiting. The moderation rule and
-the interrupt message are given in the Farsund-WQS Interface.
+sends the timer interrupts of CQs whose deadline has passed. The moderation
+rule, the interrupt message and the timer window are given in the
+Farsund-WQS Interface, Moderation word.
+
+Moderation timer
+----------------
+
+The timer of a moderation word is a deadline on a 17-bit time base, which
+counts clk cycles from the end of the initialization sweep. The count update
+that finds the pending count at 0 writes the deadline into the 8-bit timer
+field, and every timer visit compares the field with the time base. A visit
+writes nothing until the word is due, so the waiting timers add no writes to
+the banks.
+
+The deadline is kept in units of u cycles and rounded up. A threshold T (in
+256-cycle steps) then covers k = ceil(256 T / u) units, and the field holds
+the count update's unit plus k, which is the last unit before the word is
+due. The word is due in the units after it, so the interrupt never comes
+before 256 T cycles have passed. The 8-bit difference between the current
+unit and the field must tell the k + 1 values of a timer still running (0
+and 256 - k to 255) from a window of units in which a visit still finds the
+word due. With u = 256 and T up to 127, k is at most 127, and with u = 512
+and T up to 255, k is at most 128. The field therefore counts in 256-cycle
+units below a threshold of 128 and in 512-cycle units from 128 up (bit 7 of
+the threshold selects), the word is due while the difference is 1 to 127,
+and the window after the deadline is 127 units (32,512 or 65,024 cycles).
+The unit in which the count update falls and the rounding put the first due
+cycle 256 T + 1 to 256 T + 256 cycles after the count update for short
+units, and 256 T + 1 to 256 T + 768 cycles for long units (512 for an even
+threshold).
+
+The updater takes one operation a cycle, with the initialization sweep first,
+then configuration, count updates and the timer visit. A two-bit counter
+counts the cycles without a timer visit, and after three of them the
+configuration and count updates wait until the visit is taken. The visit can
+still be held for three more cycles by the writes of the three operations
+ahead of it in its bank, so at most six cycles pass without a visit. The
+1,024 visits from one visit of a word to the next therefore take at most
+7 x 1,024 = 7,168 cycles under any load, and a due word is sent within 7,168
+cycles of its first due cycle.
+
+An operation takes a row that is in the read stage from the merged register
+of the operation ahead, and a row that is in the merge stage from a copy of
+that register one cycle later, so neither waits for the write to land. A
+timer visit between two count updates of one row therefore costs the row no
+cycle. When count updates want every cycle, the limit takes one cycle in
+four from them, and four in seven in the worst case, in which the writes of
+the three updates before a visit all hold its bank. Four lanes need 0.33
+count updates a cycle (see `Bank load`_), so the updater keeps up. At six lanes (0.50 a
+cycle) the worst bank pattern falls short, and requests then wait in the
+write master's response queues.
+
+A due word that finds two timer interrupts waiting for their vector lookup
+has no room in the timer queue. Its deadline is then set to the previous
+unit, so it stays due, and it is sent at the next visit.
+
+From the write response to the count update, the request passes the
+response registers of the write master, its response queue of up to 16 per
+lane and the two-entry request queues, which is seven cycles when idle.
+Under load at most 68 count updates can be ahead of it (16 for each of the
+four lanes and four in the queues), and they are served at three in seven
+cycles or better, about 160 cycles. From the due visit to the handshake on
+``irq_`` the message passes the timer queue, the vector lookup in
+``cq_ctx``, which takes lookups one at a time ahead of head doorbells and
+slot allocations, and the eight-entry interrupt queue, about 40 cycles with
+two timer interrupts and a full queue ahead and ``irq_ready`` high. The
+interface window allows 256 cycles for the two together, so its latest
+times are 256 T + 256 + 7,168 + 256 = 256 T + 7,680 for short units and
+256 T + 768 + 7,168 + 256 = 256 T + 8,192 for long units. The earliest time
+needs no allowance, because both latencies only add to it.
 
 
 Error handling
