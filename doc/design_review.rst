@@ -11,8 +11,9 @@ changed the floorplan and was reviewed in the same way, and a later global
 route showed that two lanes stacked in one column leave too few east-west
 tracks (L2). The first full pass added a pin-access finding at the
 function-state macros (L3) and two findings of the sign-off run (V1, V2).
-A four-state run that rang queues never written since power-up added V3
-after RTL freeze.
+After RTL freeze a four-state run that rang queues never written since
+power-up added V3, and the moderation timer was found to have no bound under
+a changing load (M1).
 Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
@@ -276,3 +277,23 @@ runs are named as in *Runs*.
        is not yet part of the testbench. All eleven testbench runs pass with
        the fix, with the same 388 and 347 entries per 1,000 cycles as
        before.
+   * - M1
+     - medium
+     - Each timer visit added the length of the previous sweep pass, and the
+       first visit after a completion credited a whole pass, so under a
+       steady load the timer interrupt could come a pass early or late. A
+       change of load while a word counted moved it by another pass, and
+       because count updates could take every cycle of the updater, a pass
+       had no upper bound and neither had the interrupt time.
+     - The first count update writes a deadline on a free-running time base,
+       rounded up so that the interrupt never comes early, and the sweep is
+       served ahead of count updates and configuration after three cycles
+       without a visit, which bounds the time between two visits of a word
+       to 7,168 cycles.
+     - config passes, with the timer interrupt 1,004, 4,038 and 10,540
+       cycles after the write response at thresholds 2, 12 and 40, and the
+       hot-queue figure of ordering is 386 entries per 1,000 cycles (388
+       before). No run changes the load on purpose while a word counts, and
+       the testbench still checks the earlier window, from threshold x 256
+       - 2,304 to threshold x 256 + 2,304 cycles, not the one in the
+       interface.
