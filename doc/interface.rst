@@ -624,11 +624,13 @@ window below under any completion load and any change of load.
      - threshold x 256
      - threshold x 256 + 8,192
 
-The earliest time holds whatever the load and ``irq_ready`` do. The latest
-time moves out by the cycles in which ``irq_ready`` holds messages back. When
-many CQs expire together, a visit that finds two timer interrupts already
-waiting for their vector lookup leaves the word due and sends it at the next
-visit, which can add up to 7,168 cycles each time.
+The earliest time holds whatever the load and ``irq_ready`` do. Cycles in
+which ``irq_ready`` is low hold back both the count updates and the messages,
+and they add to the latest time. A visit that finds two timer interrupts
+already waiting for their vector lookup leaves the word due and sends it at
+the next visit, which can add up to 7,168 cycles each time. This happens when
+``irq_ready`` has kept the interrupt queue full, or when many CQs expire
+together.
 
 The deadline is fixed when the first completion is counted. A write of the
 word with the pending count at 0, as software normally makes it, starts the

@@ -967,7 +967,9 @@ write master's response queues.
 
 A due word that finds two timer interrupts waiting for their vector lookup
 has no room in the timer queue. Its deadline is then set to the previous
-unit, so it stays due, and it is sent at the next visit.
+unit, so it stays due, and it is sent at the next visit. The queue fills when
+many CQs expire together, and when ``irq_ready`` keeps the interrupt queue
+full, because a vector lookup starts only with room in that queue.
 
 From the write response to the count update, the request passes the
 response registers of the write master, its response queue of up to 16 per
