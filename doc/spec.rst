@@ -961,9 +961,9 @@ timer visit between two count updates of one row therefore costs the row no
 cycle. When count updates want every cycle, the limit takes one cycle in
 four from them, and four in seven in the worst case, in which the writes of
 the three updates before a visit all hold its bank. Four lanes need 0.33
-count updates a cycle (see `Bank load`_), so the updater keeps up. At six lanes (0.50 a
-cycle) the worst bank pattern falls short, and requests then wait in the
-write master's response queues.
+count updates a cycle (see `Bank load`_), so the updater keeps up. At six
+lanes (0.50 a cycle) the worst bank pattern falls short, and requests then
+wait in the write master's response queues.
 
 A due word that finds two timer interrupts waiting for their vector lookup
 has no room in the timer queue. Its deadline is then set to the previous
@@ -976,7 +976,7 @@ response registers of the write master, its response queue of up to 16 per
 lane and the two-entry request queues, which is seven cycles when idle.
 Under load at most 68 count updates can be ahead of it (16 for each of the
 four lanes and four in the queues), and they are served at three in seven
-cycles or better, about 160 cycles. From the due visit to the handshake on
+cycles or better, which takes 68 x 7 / 3, about 160 cycles. From the due visit to the handshake on
 ``irq_`` the message passes the timer queue, the vector lookup in
 ``cq_ctx``, which takes lookups one at a time ahead of head doorbells and
 slot allocations, and the eight-entry interrupt queue, about 40 cycles with
