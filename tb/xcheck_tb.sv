@@ -6,9 +6,13 @@ module xcheck_tb;
   // cycles of each clock that must be seen clean after both resets before the check passes
   localparam int REQUIRED_CYCLES = 4000;
   localparam int REQUIRED_HCYCLES = 1500;
+  localparam int WATCHDOG_CYCLES = 150000;
   localparam int ENTRIES = 24;
   localparam int FUNCTION = 3;
   localparam int QUEUE = 3 * 8 + 1;
+
+  // never written by this test: every SQ bank, and the configured queue's own bank and function among them
+  localparam int NEVER_WRITTEN[8] = '{24, 26, 27, 29, 0, 9, 130, 1023};
 
   logic clk;
   logic hclk;
@@ -263,16 +267,18 @@ module xcheck_tb;
   int clk_checked;
   int hclk_checked;
   int unknown_seen;
+  int foreign_seen;
   int deliveries;
   string fault;
+  string phase;
 
   always @(posedge clk) begin
     if (checking) begin
       if ($isunknown({db_ready, rm_arvalid, rm_rready, wm_awvalid, wm_wvalid, wm_wlast, wm_bready, irq_valid,
                       wqe_valid, wqe_last, cpl_ready, bist_done, bist_fail})) begin
         if (unknown_seen < 10)
-          $display("unknown clk-side control output after %0d cycles: db_ready %b rm_arvalid %b rm_rready %b wm_awvalid %b wm_wvalid %b wm_wlast %b wm_bready %b irq_valid %b wqe_valid %b wqe_last %b cpl_ready %b bist_done %b bist_fail %b",
-                   clk_checked, db_ready, rm_arvalid, rm_rready, wm_awvalid, wm_wvalid, wm_wlast, wm_bready,
+          $display("unknown clk-side control output after %0d cycles (%s): db_ready %b rm_arvalid %b rm_rready %b wm_awvalid %b wm_wvalid %b wm_wlast %b wm_bready %b irq_valid %b wqe_valid %b wqe_last %b cpl_ready %b bist_done %b bist_fail %b",
+                   clk_checked, phase, db_ready, rm_arvalid, rm_rready, wm_awvalid, wm_wvalid, wm_wlast, wm_bready,
                    irq_valid, wqe_valid, wqe_last, cpl_ready, bist_done, bist_fail);
         unknown_seen++;
       end
@@ -285,12 +291,35 @@ module xcheck_tb;
     if (checking) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
         if (unknown_seen < 10)
-          $display("unknown hclk-side control output after %0d cycles: ahb_hreadyout %b ahb_hresp %b", hclk_checked,
-                   ahb_hreadyout, ahb_hresp);
+          $display("unknown hclk-side control output after %0d cycles (%s): ahb_hreadyout %b ahb_hresp %b",
+                   hclk_checked, phase, ahb_hreadyout, ahb_hresp);
         unknown_seen++;
       end
       hclk_checked++;
     end
+  end
+
+  // only the configured queue may fetch, deliver, post or interrupt
+  function automatic bit in_ring(input logic [63:0] address, input bit [63:0] base, input int bytes);
+    if ($isunknown(address)) return 0;
+    return address >= base && address < base + 64'(bytes);
+  endfunction
+
+  function automatic void foreign(input string port, input string text);
+    if (foreign_seen < 10) $display("%s after %0d cycles (%s): %s", port, clk_checked, phase, text);
+    foreign_seen++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rm_arvalid === 1'b1 && rm_arready === 1'b1 && !in_ring(rm_araddr, sq_base_of(QUEUE), 64 * 64))
+      foreign("rm_ar", $sformatf("read of %h outside the ring of queue %0d", rm_araddr, QUEUE));
+    if (wm_awvalid === 1'b1 && wm_awready === 1'b1 && !in_ring(wm_awaddr, cq_base_of(QUEUE), 32 * 16))
+      foreign("wm_aw", $sformatf("write to %h outside the completion ring of queue %0d", wm_awaddr, QUEUE));
+    if (wqe_valid === 1'b1 && wqe_ready === 1'b1 && (wqe_function !== 7'(FUNCTION) || wqe_queue !== 3'(QUEUE % 8)))
+      foreign("wqe", $sformatf("entry of function %0d queue %0d delivered", wqe_function, wqe_queue));
+    if (irq_valid === 1'b1 && irq_ready === 1'b1 &&
+        (irq_function !== 7'(FUNCTION) || irq_vector !== 11'(vector_of(QUEUE))))
+      foreign("irq", $sformatf("interrupt of function %0d vector %0d", irq_function, irq_vector));
   end
 
   task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
@@ -299,31 +328,107 @@ module xcheck_tb;
     u_ahb.transfer(1, address, data, 3'd2, unused, response);
   endtask
 
+  task automatic reg_read(input bit [15:0] address, output logic [31:0] data);
+    int response;
+    u_ahb.transfer(0, address, '0, 3'd2, data, response);
+  endtask
+
   task automatic ctx_write(input int target, input int index, input bit [127:0] word);
     reg_write(REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)});
     for (int part = 0; part < 4; part++) reg_write(REG_CTX_DATA + 16'(part * 4), word[part*32 +: 32]);
     reg_write(REG_CTX_COMMAND, 32'd2);
   endtask
 
-  task automatic wait_init_done();
+  task automatic wait_status(input int bit_index, input int limit_hcycles, input string what);
     logic [31:0] status;
-    int response;
+    int start;
+    start = hclk_checked;
     do begin
       repeat (32) @(negedge hclk);
-      u_ahb.transfer(0, REG_STATUS, '0, 3'd2, status, response);
-    end while (status[1] !== 1'b1 && hclk_checked < 4 * REQUIRED_HCYCLES);
+      reg_read(REG_STATUS, status);
+    end while (status[bit_index] !== 1'b1 && hclk_checked - start < limit_hcycles);
+    if (status[bit_index] !== 1'b1) $display("STATUS bit %0d (%s) not set after %0d hclk cycles", bit_index, what,
+                                             limit_hcycles);
+  endtask
+
+  // every word of the configured queue and its function, as after power-up or BIST
+  task automatic configure_queue();
+    bit [127:0] word;
+    ctx_write(TARGET_FUNCTION_A, FUNCTION, 128'd16);
+    ctx_write(TARGET_FUNCTION_B, FUNCTION, 128'd8);
+    word = '0;
+    word[63:0] = cq_base_of(QUEUE);
+    word[100:96] = 5'd5;
+    word[101] = 1;
+    word[102] = 1;
+    word[114:104] = 11'(vector_of(QUEUE));
+    word[115] = 1;
+    ctx_write(TARGET_CQ, QUEUE, word);
+    ctx_write(TARGET_MODERATION, QUEUE, 128'h0000_0102);
+    word = '0;
+    word[63:0] = sq_base_of(QUEUE);
+    word[100:96] = 5'd6;
+    word[101] = 1;
+    word[119:103] = 17'd31;
+    ctx_write(TARGET_SQ, QUEUE, word);
+    reg_write(REG_CONTROL, 32'd1);
+  endtask
+
+  task automatic write_entries(input int pass);
+    for (int n = 0; n < ENTRIES; n++) begin
+      bit [511:0] entry;
+      for (int part = 0; part < 16; part++) entry[part*32 +: 32] = 32'h1234_5678 * (n + 1) + part + pass;
+      entry[95:64] = 32'd512;
+      u_read.write_entry(sq_base_of(QUEUE) + 64'(n) * 64, entry);
+    end
+  endtask
+
+  function automatic bit [31:0] offset_of(input int q, input bit completion_head);
+    return {18'd0, completion_head, 7'(q / 8), 3'(q % 8), 3'd0};
+  endfunction
+
+  // a tail and a head doorbell for each queue whose rows were never written
+  task automatic ring_never_written(input int round);
+    foreach (NEVER_WRITTEN[k]) begin
+      u_doorbell.push(offset_of(NEVER_WRITTEN[k], 0), 32'(5 + k + round));
+      u_doorbell.push(offset_of(NEVER_WRITTEN[k], 1), 32'(3 + round));
+    end
+    for (int wait_cycles = 0; u_doorbell.backlog() != 0 && wait_cycles < 2000; wait_cycles++) @(negedge clk);
+    if (u_doorbell.backlog() != 0) $display("%0d doorbell beats still waiting (%s)", u_doorbell.backlog(), phase);
+  endtask
+
+  task automatic wait_deliveries(input int count, input int limit_cycles);
+    int start;
+    start = clk_checked;
+    while (deliveries < count && clk_checked - start < limit_cycles) @(negedge clk);
+    repeat (400) @(negedge clk);
+  endtask
+
+  task automatic run_bist();
+    int start;
+    @(negedge clk);
+    bist_en = 1;
+    repeat (8) @(negedge clk);
+    bist_start = 1;
+    repeat (4) @(negedge clk);
+    bist_start = 0;
+    start = clk_checked;
+    while (bist_done !== 1'b1 && clk_checked - start < 30000) @(negedge clk);
+    $display("BIST done %b after %0d cycles, bist_fail %b", bist_done, clk_checked - start, bist_fail);
+    repeat (16) @(negedge clk);
+    bist_en = 0;
   endtask
 
   initial begin
     bit [127:0] word;
-    bit [63:0] sq_base;
-    bit [63:0] cq_base;
     fault = "";
+    phase = "resets";
     void'($value$plusargs("fault=%s", fault));
     checking = 0;
     clk_checked = 0;
     hclk_checked = 0;
     unknown_seen = 0;
+    foreign_seen = 0;
     deliveries = 0;
     rst_n = 0;
     hresetn = 0;
@@ -351,60 +456,91 @@ module xcheck_tb;
     @(negedge clk);
     checking = 1;
     $display("both resets released at %0.1f ns%s", $realtime, fault == "" ? "" : $sformatf(", fault %s", fault));
+    wait_status(1, 4 * REQUIRED_HCYCLES, "init done");
 
-    // one queue with traffic through every port
-    wait_init_done();
-    sq_base = sq_base_of(QUEUE);
-    cq_base = cq_base_of(QUEUE);
-    ctx_write(TARGET_FUNCTION_A, FUNCTION, 128'd16);
-    ctx_write(TARGET_FUNCTION_B, FUNCTION, 128'd8);
-    word = '0;
-    word[63:0] = cq_base;
-    word[100:96] = 5'd5;
-    word[101] = 1;
-    word[102] = 1;
-    word[114:104] = 11'(vector_of(QUEUE));
-    word[115] = 1;
-    ctx_write(TARGET_CQ, QUEUE, word);
-    ctx_write(TARGET_MODERATION, QUEUE, 128'h0000_0102);
-    word = '0;
-    word[63:0] = sq_base;
-    word[100:96] = 5'd6;
-    word[101] = 1;
-    word[119:103] = 17'd31;
-    ctx_write(TARGET_SQ, QUEUE, word);
-    reg_write(REG_CONTROL, 32'd1);
-    for (int n = 0; n < ENTRIES; n++) begin
-      bit [511:0] entry;
-      for (int part = 0; part < 16; part++) entry[part*32 +: 32] = 32'h1234_5678 * (n + 1) + part;
-      entry[95:64] = 32'd512;
-      u_read.write_entry(sq_base + 64'(n) * 64, entry);
+    // doorbells to never-written rows before any context write
+    phase = "never-written queues rung after power-up";
+    if (fault == "fetch") begin
+      word = '0;
+      word[63:0] = cq_base_of(NEVER_WRITTEN[0]);
+      word[100:96] = 5'd5;
+      word[101] = 1;
+      word[102] = 1;
+      ctx_write(TARGET_CQ, NEVER_WRITTEN[0], word);
+      ctx_write(TARGET_MODERATION, NEVER_WRITTEN[0], 128'd0);
+      word = '0;
+      word[63:0] = sq_base_of(NEVER_WRITTEN[0]);
+      word[100:96] = 5'd6;
+      word[101] = 1;
+      word[119:103] = 17'd31;
+      ctx_write(TARGET_SQ, NEVER_WRITTEN[0], word);
     end
-    u_doorbell.push({18'd0, 1'b0, 7'(FUNCTION), 3'(QUEUE % 8), 3'd0}, 32'(ENTRIES / 2));
+    ring_never_written(0);
+
+    // one queue with traffic through every port, never-written queues rung again in the middle
+    phase = "traffic after power-up";
+    configure_queue();
+    write_entries(0);
+    u_doorbell.push(offset_of(QUEUE, 0), 32'(ENTRIES / 2));
     repeat (300) @(negedge clk);
     if (fault == "valid") begin
       force db_valid = 1'bx;
       repeat (40) @(negedge clk);
       release db_valid;
     end
-    u_doorbell.push({18'd0, 1'b0, 7'(FUNCTION), 3'(QUEUE % 8), 3'd0}, 32'(ENTRIES));
+    ring_never_written(1);
+    u_doorbell.push(offset_of(QUEUE, 0), 32'(ENTRIES));
+    wait_deliveries(ENTRIES, 20000);
+    reg_write(REG_CONTROL, 32'd3);
+    wait_status(2, 4000, "idle");
+    $display("%0d entries delivered after power-up", deliveries);
 
-    while (clk_checked < REQUIRED_CYCLES || hclk_checked < REQUIRED_HCYCLES) begin
-      @(negedge clk);
-      if (clk_checked > 40 * REQUIRED_CYCLES) break;
-    end
+    // BIST leaves its last background in every row
+    phase = "BIST";
+    run_bist();
+    wait_status(1, 4 * REQUIRED_HCYCLES, "init done after BIST");
+
+    // quiesce survives BIST and would hold the doorbells back
+    phase = "never-written queues rung after BIST";
+    reg_write(REG_CONTROL, 32'd1);
+    ring_never_written(2);
+
+    phase = "traffic after BIST";
+    configure_queue();
+    write_entries(1);
+    u_doorbell.push(offset_of(QUEUE, 0), 32'(ENTRIES));
+    ring_never_written(3);
+    wait_deliveries(2 * ENTRIES, 20000);
+
+    while (clk_checked < REQUIRED_CYCLES || hclk_checked < REQUIRED_HCYCLES) @(negedge clk);
+    finish_check();
+  end
+
+  // a run that stops making progress ends as a failure
+  initial begin
+    wait (checking);
+    while (clk_checked < WATCHDOG_CYCLES) @(negedge clk);
+    $display("watchdog: still in %s after %0d cycles", phase, clk_checked);
+    finish_check();
+  end
+
+  task automatic finish_check();
     checking = 0;
-    $display("%0d clk and %0d hclk cycles checked, %0d entries delivered, %0d unknown samples", clk_checked,
-             hclk_checked, deliveries, unknown_seen);
+    $display("%0d clk and %0d hclk cycles checked, %0d entries delivered, %0d unknown samples, %0d transfers of other queues",
+             clk_checked, hclk_checked, deliveries, unknown_seen, foreign_seen);
     if (unknown_seen != 0)
       $error("XCHECK FAIL: a control output of wqs was unknown after both resets");
-    else if (deliveries < ENTRIES)
+    else if (foreign_seen != 0)
+      $error("XCHECK FAIL: a queue whose rows were never written fetched, delivered, posted or interrupted");
+    else if (clk_checked >= WATCHDOG_CYCLES)
+      $error("XCHECK FAIL: no verdict within %0d cycles", WATCHDOG_CYCLES);
+    else if (deliveries < 2 * ENTRIES)
       $error("XCHECK FAIL: only %0d of %0d entries delivered, so the outputs were not exercised", deliveries,
-             ENTRIES);
+             2 * ENTRIES);
     else
-      $display("XCHECK PASS: no control output unknown in %0d clk and %0d hclk cycles after both resets",
+      $display("XCHECK PASS: no control output unknown in %0d clk and %0d hclk cycles after both resets, with never-written queues rung after power-up and after BIST",
                clk_checked, hclk_checked);
     $finish;
-  end
+  endtask
 
 endmodule
