@@ -1,6 +1,7 @@
 #!/bin/bash
-# Four-state check of wqs in Poppy: no control output may be X or Z after both resets.
-# Usage, from the repository root: tools/xcheck.sh [--seed N] [+fault=reset|valid]
+# Four-state check of wqs in Poppy: no control output may be X or Z after both resets, with never-written
+# queues rung after power-up and after BIST, and only the configured queue may move data.
+# Usage, from the repository root: tools/xcheck.sh [--seed N] [+fault=reset|valid|fetch]
 # A fault is a deliberately bad input that the check must fail on.
 set -u
 
