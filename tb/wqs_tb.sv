@@ -1,10 +1,12 @@
 `timescale 1ns/1ps
 
-module wqs_tb;
+module wqs_tb #(
+  parameter int LANES = 4
+);
   import wqs_model_pkg::*;
 
-  localparam int LANES = 4;
-  localparam int MACROS = 31;
+  localparam int MACROS = 19 + 3 * LANES;
+  localparam bit [63:0] MACRO_MASK = (64'd1 << MACROS) - 1;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int RESET_CYCLES = 16;
   localparam int HRESET_CYCLES = 4;
@@ -1440,6 +1442,8 @@ module wqs_tb;
     bit [31:0] status;
     bit [31:0] passed;
     bit [31:0] failed;
+    bit [31:0] high_pass;
+    bit [31:0] high_fail;
     int count;
     watchdog_cycles = 400000;
     power_on();
@@ -1482,7 +1486,7 @@ module wqs_tb;
       fail("ahb", $sformatf("STATUS reads %h after BIST, expected bist done and no fail", status));
     reg_read(REG_BIST_PASS, passed);
     reg_read(REG_BIST_FAIL, failed);
-    if (passed != 32'h7FFF_FFFF || failed != 0)
+    if (passed != 32'(MACRO_MASK) || failed != 0)
       fail("bist", $sformatf("with bist_en still 1 BIST_PASS reads %h and BIST_FAIL %h", passed, failed));
     @(negedge clk);
     bist_en = 0;
@@ -1490,23 +1494,23 @@ module wqs_tb;
 
     reg_read(REG_BIST_PASS, passed);
     reg_read(REG_BIST_FAIL, failed);
-    begin
-      bit [31:0] high_pass;
-      bit [31:0] high_fail;
-      reg_read(16'h02C, high_pass);
-      reg_read(16'h038, high_fail);
-      if (high_pass != 0 || high_fail != 0)
-        fail("bist", $sformatf("BIST_PASS_HI %h BIST_FAIL_HI %h at four lanes", high_pass, high_fail));
-    end
+    reg_read(16'h02C, high_pass);
+    reg_read(16'h038, high_fail);
+    if (high_pass != 32'(MACRO_MASK >> 32) || high_fail != 0)
+      fail("bist", $sformatf("BIST_PASS_HI %h BIST_FAIL_HI %h at %0d lanes", high_pass, high_fail, LANES));
     count = 0;
     for (int index = 0; index < MACROS; index++) begin
+      bit pass_bit;
+      bit fail_bit;
+      pass_bit = index < 32 ? passed[index] : high_pass[index - 32];
+      fail_bit = index < 32 ? failed[index] : high_fail[index - 32];
       $display("BIST macro %0d (%s): %s", index, macro_name(index),
-               passed[index] && !failed[index] ? "passed" : failed[index] ? "failed" : "not reported");
-      if (passed[index] && !failed[index]) count++;
+               pass_bit && !fail_bit ? "passed" : fail_bit ? "failed" : "not reported");
+      if (pass_bit && !fail_bit) count++;
     end
     figure("bist_macros_passed", count);
-    if (passed != 32'h7FFF_FFFF || failed != 0)
-      fail("bist", $sformatf("BIST_PASS %h BIST_FAIL %h, expected 7fffffff and 0", passed, failed));
+    if (passed != 32'(MACRO_MASK) || failed != 0)
+      fail("bist", $sformatf("BIST_PASS %h BIST_FAIL %h, expected %h and 0", passed, failed, 32'(MACRO_MASK)));
 
     // the sweep must have rebuilt every table that BIST overwrote
     deactivate_all();
