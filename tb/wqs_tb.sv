@@ -1363,6 +1363,87 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
+  // sustained rate at the lane count the bench is built for, with function-state accesses in the busiest window
+  task automatic run_lanes();
+    longint start_count;
+    longint window_start;
+    longint counted;
+    longint required;
+    int window_cycles;
+    int accesses;
+    longint worst_access;
+    watchdog_cycles = 200000;
+    // the tracker holds one entry every two cycles up to about 378 cycles of read latency, and each host queue
+    // keeps 24 entries rung in batches of 8, so neither limits the rate
+    read_latency_min = 300;
+    read_latency_max = 300;
+    r_interleave = 20;
+    engine_latency_min = 20;
+    engine_latency_max = 160;
+    write_latency_min = 10;
+    write_latency_max = 40;
+    power_on();
+    check_identity();
+    start_traffic();
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      int queues;
+      setup_function(f, 48, 7 + f % 4);
+      queues = f % 4 == 0 ? 2 : 1;
+      for (int k = 0; k < queues; k++) begin
+        int q;
+        q = queue_of(f, k);
+        setup_queue(q, 5, 5, 31, q % 9 != 0, q % 5 == 4 ? 8 : q % 5, q % 6 == 0 ? 2 : 0);
+        activate(q, 1 << 30, 8, 24, 64, 8192);
+        consume_batch[q] = 4;
+        consume_idle[q] = 1000;
+      end
+    end
+    repeat (2500) @(negedge clk);
+
+    window_cycles = 6000;
+    window_start = cycle;
+    start_count = model.deliveries;
+    accesses = 0;
+    worst_access = 0;
+    while (cycle - window_start < window_cycles - 300) begin
+      int f;
+      longint access_start;
+      bit [127:0] word;
+      f = random.below(FUNCTIONS);
+      access_start = hcycle;
+      ctx_read(TARGET_FUNCTION_A, f, word);
+      if (word[12:0] != 13'(model.fs[f].quota))
+        fail("ahb", $sformatf("function %0d quota reads %0d in the rate window, expected %0d", f, word[12:0],
+                              model.fs[f].quota));
+      set_quota(f, model.fs[f].quota);
+      if (hcycle - access_start > worst_access) worst_access = hcycle - access_start;
+      accesses++;
+      repeat (random.range(10, 60)) @(negedge hclk);
+    end
+    while (cycle - window_start < window_cycles) @(negedge clk);
+    counted = model.deliveries - start_count;
+
+    // each lane is budgeted one entry every twelve cycles, and the arbiter grants one every two at most
+    required = LANES * window_cycles / 12;
+    if (required > window_cycles / 2) required = window_cycles / 2;
+    note($sformatf("%0d lanes: %0d entries delivered in %0d cycles, %0d required", LANES, counted, window_cycles,
+                   required));
+    note($sformatf("%0d function-state reads and writes in the window, the longest pair %0d fabric cycles", accesses,
+                   worst_access));
+    figure("lanes_entries_per_kcycle", counted * 1000 / window_cycles);
+    figure("lanes_required_per_kcycle", required * 1000 / window_cycles);
+    figure("lanes_function_access_hcycles", worst_access);
+    // one entry of slack for the window's edges
+    if (counted + 1 < required)
+      fail("wqe", $sformatf("%0d entries in %0d cycles at %0d lanes, below the %0d of the lane budget", counted,
+                            window_cycles, LANES, required));
+    if (accesses < 10) fail("ahb", $sformatf("only %0d function-state accesses in the rate window", accesses));
+
+    stop_producing();
+    drain(30000, "lanes");
+    check_error_registers();
+  endtask
+
   // doorbell to AR at both frame phases, then back-to-back grants to one function
   task automatic run_latency();
     int f;
@@ -2730,6 +2811,7 @@ module wqs_tb #(
       "ordering": run_ordering();
       "review": run_review();
       "drops": run_drops();
+      "lanes": run_lanes();
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
