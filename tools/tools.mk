@@ -29,6 +29,7 @@ equiv_job = tools/equiv_job.sh
 equiv_run = $(EQCHECK) --config $(1)
 
 # four-state simulation
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+SIM_THREADS ?= 4
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
