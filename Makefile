@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -194,6 +194,31 @@ bench:
 	  runs=$$((runs + 1)); \
 	done < <($(DESIGN_FIELD) bench plusargs); \
 	[ $$runs -gt 0 ] || { echo "bench: design.json lists no run"; exit 1; }; \
+	exit $$failed
+
+# the testbench at the other accepted lane counts, each set by a configuration in tests/lanes, in the
+# four-state simulator, which builds a run in seconds where a Verilator build of the bench takes many minutes
+BENCH_LANES ?= 2 6
+BENCH_LANES_RUNS ?= +test=lanes +test=bist
+BENCH_LANES_SEED ?= 1
+
+bench-lanes:
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	top=$$($(DESIGN_FIELD) bench top); failed=0; \
+	for lanes in $(BENCH_LANES); do \
+	  dir=$(BUILD_DIR)/bench_lanes$$lanes; mkdir -p $$dir; \
+	  { $(DESIGN_FIELD) bench files; ls $$($(DESIGN_FIELD) design files) $(MACRO_MODELS) tests/lanes/*.sv; } \
+	    | sed 's|^|$(CURDIR)/|' > $$dir/files.f; \
+	  for args in $(BENCH_LANES_RUNS); do \
+	    name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_' | sed 's/^_//'); SECONDS=0; \
+	    $(call simulate,$$dir/files.f,$${top}_lanes$$lanes,$(BENCH_LANES_SEED)) $$args +period_ns=$$period \
+	      > $$dir/$$name.log 2>&1 || true; \
+	    last=$$(grep -v '^- ' $$dir/$$name.log | tail -1); \
+	    echo "LANES=$$lanes $$args: $$last ($$SECONDS s)"; \
+	    { grep '^FIGURE' $$dir/$$name.log || true; } | sed 's/^/  /'; \
+	    [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/$$name.log || failed=1; \
+	  done; \
+	done; \
 	exit $$failed
 
 # protocol models
