@@ -13,6 +13,7 @@ module xcheck_tb;
 
   // never written by this test: every SQ bank, and the configured queue's own bank and function among them
   localparam int NEVER_WRITTEN[8] = '{24, 26, 27, 29, 0, 9, 130, 1023};
+  localparam bit [15:0] COUNTERS[4] = '{REG_ERROR, REG_STALE_COUNT, REG_BAD_XID_COUNT, REG_CQ_DROP_COUNT};
 
   logic clk;
   logic hclk;
@@ -268,6 +269,7 @@ module xcheck_tb;
   int hclk_checked;
   int unknown_seen;
   int foreign_seen;
+  int counter_seen;
   int deliveries;
   string fault;
   string phase;
@@ -397,6 +399,18 @@ module xcheck_tb;
     if (u_doorbell.backlog() != 0) $display("%0d doorbell beats still waiting (%s)", u_doorbell.backlog(), phase);
   endtask
 
+  // never-written rings leave the error bits and counters alone
+  task automatic check_counters();
+    logic [31:0] data;
+    foreach (COUNTERS[k]) begin
+      reg_read(COUNTERS[k], data);
+      if (data !== 32'd0) begin
+        $display("register %h reads %h (%s), expected 0", COUNTERS[k], data, phase);
+        counter_seen++;
+      end
+    end
+  endtask
+
   task automatic wait_deliveries(input int count, input int limit_cycles);
     int start;
     start = clk_checked;
@@ -429,6 +443,7 @@ module xcheck_tb;
     hclk_checked = 0;
     unknown_seen = 0;
     foreign_seen = 0;
+    counter_seen = 0;
     deliveries = 0;
     rst_n = 0;
     hresetn = 0;
@@ -476,6 +491,7 @@ module xcheck_tb;
       ctx_write(TARGET_SQ, NEVER_WRITTEN[0], word);
     end
     ring_never_written(0);
+    check_counters();
 
     // one queue with traffic through every port, never-written queues rung again in the middle
     phase = "traffic after power-up";
@@ -491,6 +507,7 @@ module xcheck_tb;
     ring_never_written(1);
     u_doorbell.push(offset_of(QUEUE, 0), 32'(ENTRIES));
     wait_deliveries(ENTRIES, 20000);
+    check_counters();
     reg_write(REG_CONTROL, 32'd3);
     wait_status(2, 4000, "idle");
     $display("%0d entries delivered after power-up", deliveries);
@@ -504,6 +521,7 @@ module xcheck_tb;
     phase = "never-written queues rung after BIST";
     reg_write(REG_CONTROL, 32'd1);
     ring_never_written(2);
+    check_counters();
 
     phase = "traffic after BIST";
     configure_queue();
@@ -511,6 +529,7 @@ module xcheck_tb;
     u_doorbell.push(offset_of(QUEUE, 0), 32'(ENTRIES));
     ring_never_written(3);
     wait_deliveries(2 * ENTRIES, 20000);
+    check_counters();
 
     while (clk_checked < REQUIRED_CYCLES || hclk_checked < REQUIRED_HCYCLES) @(negedge clk);
     finish_check();
@@ -526,12 +545,14 @@ module xcheck_tb;
 
   task automatic finish_check();
     checking = 0;
-    $display("%0d clk and %0d hclk cycles checked, %0d entries delivered, %0d unknown samples, %0d transfers of other queues",
-             clk_checked, hclk_checked, deliveries, unknown_seen, foreign_seen);
+    $display("%0d clk and %0d hclk cycles checked, %0d entries delivered, %0d unknown samples, %0d transfers of other queues, %0d counter reads not 0",
+             clk_checked, hclk_checked, deliveries, unknown_seen, foreign_seen, counter_seen);
     if (unknown_seen != 0)
       $error("XCHECK FAIL: a control output of wqs was unknown after both resets");
     else if (foreign_seen != 0)
       $error("XCHECK FAIL: a queue whose rows were never written fetched, delivered, posted or interrupted");
+    else if (counter_seen != 0)
+      $error("XCHECK FAIL: an error bit or counter changed");
     else if (clk_checked >= WATCHDOG_CYCLES)
       $error("XCHECK FAIL: no verdict within %0d cycles", WATCHDOG_CYCLES);
     else if (deliveries < 2 * ENTRIES)
