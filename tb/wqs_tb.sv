@@ -814,6 +814,22 @@ module wqs_tb #(
     ahb_busy = 0;
   endtask
 
+  // a row that software never wrote reads back arbitrary, and unknown in four-state simulation, so nothing
+  // is checked and the data-register cache is dropped
+  task automatic ctx_read_unwritten(input int target, input int index);
+    logic [31:0] data;
+    int response;
+    ahb_claim();
+    u_ahb.transfer(1, REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)}, 3'd2, data, response);
+    u_ahb.transfer(1, REG_CTX_COMMAND, 32'd1, 3'd2, data, response);
+    if (response != u_ahb.OKAY)
+      fail("ahb", $sformatf("context read of target %0d index %0d ended with response %0d", target, index,
+                            response));
+    for (int part = 0; part < 4; part++) u_ahb.transfer(0, REG_CTX_DATA + 16'(part * 4), '0, 3'd2, data, response);
+    ctx_data_known = 0;
+    ahb_busy = 0;
+  endtask
+
   // a grant decided before a write lands can still reach the AR port
   localparam int SETTLE_CYCLES = 32;
 
@@ -2496,7 +2512,7 @@ module wqs_tb #(
     while (doorbell_backlog() != 0) @(negedge clk);
     repeat (40) @(negedge clk);
     for (int f = 84; f < 88; f++)
-      foreach (idle_queues[k]) ctx_read(TARGET_SQ, f * 8 + idle_queues[k], word);
+      foreach (idle_queues[k]) ctx_read_unwritten(TARGET_SQ, f * 8 + idle_queues[k]);
     start_traffic();
     for (int f = 84; f < 88; f++) wait_until_delivered(f * 8 + 1, 2, 3000, "queue rung before the first grant");
     settle(5000, "queues rung before the first grant");
