@@ -270,6 +270,7 @@ module xcheck_tb;
   int unknown_seen;
   int foreign_seen;
   int counter_seen;
+  int steps_missed;
   int deliveries;
   string fault;
   string phase;
@@ -349,8 +350,10 @@ module xcheck_tb;
       repeat (32) @(negedge hclk);
       reg_read(REG_STATUS, status);
     end while (status[bit_index] !== 1'b1 && hclk_checked - start < limit_hcycles);
-    if (status[bit_index] !== 1'b1) $display("STATUS bit %0d (%s) not set after %0d hclk cycles", bit_index, what,
-                                             limit_hcycles);
+    if (status[bit_index] !== 1'b1) begin
+      $display("STATUS bit %0d (%s) not set after %0d hclk cycles", bit_index, what, limit_hcycles);
+      steps_missed++;
+    end
   endtask
 
   // every word of the configured queue and its function, as after power-up or BIST
@@ -396,7 +399,10 @@ module xcheck_tb;
       u_doorbell.push(offset_of(NEVER_WRITTEN[k], 1), 32'(3 + round));
     end
     for (int wait_cycles = 0; u_doorbell.backlog() != 0 && wait_cycles < 2000; wait_cycles++) @(negedge clk);
-    if (u_doorbell.backlog() != 0) $display("%0d doorbell beats still waiting (%s)", u_doorbell.backlog(), phase);
+    if (u_doorbell.backlog() != 0) begin
+      $display("%0d doorbell beats still waiting (%s)", u_doorbell.backlog(), phase);
+      steps_missed++;
+    end
   endtask
 
   // never-written rings leave the error bits and counters alone
@@ -429,6 +435,7 @@ module xcheck_tb;
     start = clk_checked;
     while (bist_done !== 1'b1 && clk_checked - start < 30000) @(negedge clk);
     $display("BIST done %b after %0d cycles, bist_fail %b", bist_done, clk_checked - start, bist_fail);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0) steps_missed++;
     repeat (16) @(negedge clk);
     bist_en = 0;
   endtask
@@ -444,6 +451,7 @@ module xcheck_tb;
     unknown_seen = 0;
     foreign_seen = 0;
     counter_seen = 0;
+    steps_missed = 0;
     deliveries = 0;
     rst_n = 0;
     hresetn = 0;
@@ -553,6 +561,8 @@ module xcheck_tb;
       $error("XCHECK FAIL: a queue whose rows were never written fetched, delivered, posted or interrupted");
     else if (counter_seen != 0)
       $error("XCHECK FAIL: an error bit or counter changed");
+    else if (steps_missed != 0)
+      $error("XCHECK FAIL: %0d steps of the sequence did not complete", steps_missed);
     else if (clk_checked >= WATCHDOG_CYCLES)
       $error("XCHECK FAIL: no verdict within %0d cycles", WATCHDOG_CYCLES);
     else if (deliveries < 2 * ENTRIES)
