@@ -55,7 +55,8 @@
       "+test=config",
       "+test=ordering",
       "+test=review",
-      "+test=drops"
+      "+test=drops",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/spec.rst",

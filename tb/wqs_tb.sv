@@ -1623,6 +1623,116 @@ module wqs_tb #(
     drain(20000, "after BIST");
     check_error_registers();
   endtask
+
+  // memory BIST with one faulty cell in the macro models
+
+  function automatic string macro_path(input int index);
+    int lane;
+    if (index < 4) return $sformatf("u_fetch.u_sq_ctx.g_bank[%0d].u_bank.u_mem.u_macro", index);
+    if (index == 4) return "u_fetch.u_doorbell.u_tail.u_mem.u_macro";
+    if (index == 5) return "u_fetch.u_doorbell.u_head.u_mem.u_macro";
+    if (index == 6) return "u_fetch.u_arbiter.u_state_a.u_macro";
+    if (index == 7) return "u_fetch.u_arbiter.u_state_b.u_macro";
+    if (index == 8) return "u_fetch.u_issue.u_tracker.u_macro";
+    if (index < 9 + 3 * LANES) begin
+      lane = (index - 9) / 3;
+      case ((index - 9) % 3)
+        0: return $sformatf("u_exchange.g_lane[%0d].u_lane.u_buffer_low.u_macro", lane);
+        1: return $sformatf("u_exchange.g_lane[%0d].u_lane.u_buffer_high.u_macro", lane);
+        default: return $sformatf("u_exchange.g_lane[%0d].u_post.u_staging.u_macro", lane);
+      endcase
+    end
+    index -= 9 + 3 * LANES;
+    if (index < 2) return $sformatf("u_exchange.u_xid.g_bank[%0d].u_bank.u_macro", index);
+    if (index < 6) return $sformatf("u_exchange.u_cq_ctx.g_bank[%0d].u_bank.u_bank.u_macro", index - 2);
+    return $sformatf("u_exchange.u_intr_mod.g_bank[%0d].u_bank.u_macro", index - 6);
+  endfunction
+
+  function automatic string macro_list(input bit [31:0] bits);
+    string text;
+    text = "";
+    for (int index = 0; index < 32; index++)
+      if (bits[index]) text = {text, text == "" ? "" : ", ", index < MACROS ? macro_name(index) : "bit 31"};
+    return text == "" ? "none" : text;
+  endfunction
+
+  // every macro kind and every BIST group at least once, or with +all_macros each macro in turn
+  // a coupling fault forces the victim when the aggressor cell rises
+  task automatic run_bist_faults();
+    int plan[6][6] = '{
+      // macro bit, kind, row, bit, aggressor row, aggressor bit
+      '{4, macro_fault_pkg::COUPLE_TO_0, 30, 45, 31, 45},
+      '{7, macro_fault_pkg::STUCK_AT_0, 127, 63, 0, 0},
+      '{14, macro_fault_pkg::STUCK_AT_1, 0, 0, 0, 0},
+      '{16, macro_fault_pkg::COUPLE_TO_1, 200, 7, 10, 100},
+      '{21, macro_fault_pkg::STUCK_AT_1, 2047, 38, 0, 0},
+      '{30, macro_fault_pkg::STUCK_AT_0, 128, 31, 0, 0}
+    };
+    longint start;
+    int steps;
+    int index;
+    int fault[5];
+    bit [31:0] status;
+    bit [31:0] passed;
+    bit [31:0] failed;
+    bit [31:0] high_pass;
+    bit [31:0] high_fail;
+    bit [31:0] expect_fail;
+    steps = $test$plusargs("all_macros") ? MACROS : 6;
+    watchdog_cycles = 20000 + steps * 21000;
+    power_on();
+
+    @(negedge clk);
+    bist_en = 1;
+    repeat (8) @(negedge clk);
+    for (int step = 0; step < steps; step++) begin
+      if (steps == MACROS) begin
+        index = step;
+        fault = '{step % 2 ? macro_fault_pkg::STUCK_AT_0 : macro_fault_pkg::STUCK_AT_1, 0, 0, 0, 0};
+      end else begin
+        index = plan[step][0];
+        fault = '{plan[step][1], plan[step][2], plan[step][3], plan[step][4], plan[step][5]};
+      end
+      macro_fault_pkg::select(macro_path(index), fault[0], fault[1], fault[2], fault[3], fault[4]);
+      repeat (4) @(negedge clk);
+      bist_start = 1;
+      repeat (4) @(negedge clk);
+      bist_start = 0;
+      start = cycle;
+      while (bist_done !== 1'b0 && cycle - start < 100) @(negedge clk);
+      while (bist_done !== 1'b1 && cycle - start < 30000) @(negedge clk);
+      if (bist_done !== 1'b1) begin
+        fail("bist", $sformatf("%s faulty: bist_done not raised within 30000 cycles", macro_name(index)));
+        break;
+      end
+      note($sformatf("BIST done after %0d cycles with %s faulty, bist_fail %0d", cycle - start, macro_name(index),
+                     bist_fail));
+      if (bist_fail !== 1'b1) fail("bist", $sformatf("%s faulty: bist_fail not raised", macro_name(index)));
+
+      repeat (16) @(negedge clk);
+      reg_read(REG_STATUS, status);
+      if (status[3] != 1 || status[4] != 1)
+        fail("ahb", $sformatf("%s faulty: STATUS reads %h, expected bist done and bist fail", macro_name(index),
+                              status));
+      reg_read(REG_BIST_PASS, passed);
+      reg_read(REG_BIST_FAIL, failed);
+      reg_read(16'h02C, high_pass);
+      reg_read(16'h038, high_fail);
+      expect_fail = 32'd1 << index;
+      if (failed != expect_fail)
+        fail("bist", $sformatf("%s faulty: BIST_FAIL %h names %s", macro_name(index), failed, macro_list(failed)));
+      if (passed != (32'h7FFF_FFFF & ~expect_fail))
+        fail("bist", $sformatf("%s faulty: BIST_PASS %h leaves out %s", macro_name(index), passed,
+                               macro_list(~passed & 32'h7FFF_FFFF)));
+      if (high_pass != 0 || high_fail != 0)
+        fail("bist", $sformatf("BIST_PASS_HI %h BIST_FAIL_HI %h at four lanes", high_pass, high_fail));
+    end
+    macro_fault_pkg::clear();
+
+    @(negedge clk);
+    bist_en = 0;
+    wait_sweep();
+  endtask
   // resets at their minimum length, alone and together, with accesses in the first cycle after each
 
   task automatic first_cycle_id_read(input string when);
@@ -2819,6 +2929,7 @@ module wqs_tb #(
       "workload": run_workload();
       "latency": run_latency();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       "resets": run_resets();
       "errors": run_errors();
       "pool": run_pool();
