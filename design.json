@@ -56,7 +56,7 @@
       "+test=ordering",
       "+test=review",
       "+test=drops",
-      "+test=bist_faults"
+      "+test=voids"
     ]
   },
   "spec": "doc/spec.rst",

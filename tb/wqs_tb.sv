@@ -2824,6 +2824,113 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
+  // void queue: a function in deep debt voids at the check every few rounds, while read errors and
+  // function-state reads hold side stream A and grants to a queue with one credit come back void,
+  // so that three voids wait in the arbiter's queue at once
+  localparam int VOID_ERROR_FUNCTION = 50;
+  localparam int VOID_CREDIT_FUNCTION = 51;
+  localparam int VOID_DEBT_FUNCTION = 55;
+
+  task automatic void_window(input int offset, input int latency, input int error_entries);
+    bit [127:0] word;
+    string phase;
+    int e_queue;
+    int f_queue;
+    longint delivered;
+    e_queue = VOID_ERROR_FUNCTION * 8;
+    f_queue = VOID_CREDIT_FUNCTION * 8;
+    read_latency_min = latency;
+    read_latency_max = latency;
+    delivered = deliveries_by_queue[f_queue];
+    repeat (offset) @(negedge clk);
+
+    for (int n = 0; n < error_entries; n++) begin
+      int slot;
+      slot = int'((model.sq[e_queue].host_produced + n) % model.sq[e_queue].size());
+      u_read.inject_error(model.sq[e_queue].base + 64'(slot) * 64, 0);
+    end
+    produce(e_queue, error_entries);
+    produce(f_queue, 4);
+    repeat (4) ctx_read(TARGET_FUNCTION_A, 60, word);
+
+    wait_until_delivered(f_queue, delivered + 4, 4000, "one-credit queue beside the void queue");
+    wait_queue_drained(f_queue, 4000, "one-credit queue beside the void queue");
+
+    // entries left behind the first error are fetched once the queue is enabled again, and fail too
+    for (int n = 0; n <= error_entries; n++) begin
+      longint start;
+      start = cycle;
+      while (!model.sq[e_queue].error && model.sq[e_queue].host_produced != model.sq[e_queue].retired &&
+             cycle - start < 2000)
+        @(negedge clk);
+      if (!model.sq[e_queue].error) break;
+      ctx_read(TARGET_SQ, e_queue, word);
+      word[101] = 1;
+      word[102] = 0;
+      model.sq[e_queue].enable = 1;
+      model.sq[e_queue].error = 0;
+      ctx_write(TARGET_SQ, e_queue, word);
+      repeat (100) @(negedge clk);
+    end
+    wait_queue_drained(e_queue, 4000, "queue enabled again after its read errors");
+
+    // both functions are idle now, so every void of theirs has returned its count; the function in
+    // debt is left out, because one of its grants may be on its way to the check
+    phase = $sformatf("void window at offset %0d, read latency %0d, %0d read errors", offset, latency, error_entries);
+    check_function_outstanding(VOID_ERROR_FUNCTION, phase);
+    check_function_outstanding(VOID_CREDIT_FUNCTION, phase);
+  endtask
+
+  task automatic check_function_outstanding(input int f, input string phase);
+    bit [127:0] word;
+    ctx_read(TARGET_FUNCTION_A, f, word);
+    if (word[25:13] != 13'(model.fs[f].outstanding))
+      fail("ahb", $sformatf("%s: function %0d outstanding reads %0d, the model expects %0d", phase, f, word[25:13],
+                            model.fs[f].outstanding));
+  endtask
+
+  task automatic run_voids();
+    int debt_queue;
+    watchdog_cycles = 300000;
+    power_on();
+    start_traffic();
+
+    setup_function(VOID_ERROR_FUNCTION, 4, 4);
+    setup_queue(VOID_ERROR_FUNCTION * 8, 6, 4, 15, 1, 1, 0);
+    activate(VOID_ERROR_FUNCTION * 8, 0, 4, 8, 64, 64);
+    setup_function(VOID_CREDIT_FUNCTION, 4, 4);
+    setup_queue(VOID_CREDIT_FUNCTION * 8, 6, 4, 1, 1, 1, 0);
+    activate(VOID_CREDIT_FUNCTION * 8, 0, 4, 8, 64, 64);
+    consume_batch[VOID_CREDIT_FUNCTION * 8] = 1;
+
+    // a quantum of one 64-byte unit against entries of 1 MiB leaves a debt of thousands of rounds, and the
+    // grants in flight when the first charge lands overshoot the quantum by at most the quota
+    debt_queue = VOID_DEBT_FUNCTION * 8;
+    setup_function(VOID_DEBT_FUNCTION, 4, 0);
+    setup_queue(debt_queue, 5, 5, 31, 1, 1, 0);
+    activate(debt_queue, 0, 8, 16, 1 << 20, 1 << 20);
+    produce(debt_queue, 8);
+    wait_until_delivered(debt_queue, 1, 3000, "entry that puts its function in debt");
+    repeat (300) @(negedge clk);
+    if (deliveries_by_queue[debt_queue] > 4)
+      fail("wqe", $sformatf("function %0d delivered %0d entries on a quantum of one unit, more than its quota of 4",
+                            VOID_DEBT_FUNCTION, deliveries_by_queue[debt_queue]));
+
+    for (int latency = 2; latency <= 4; latency += 2)
+      for (int errors = 2; errors <= 4; errors += 2)
+        for (int offset = 0; offset < 40; offset += 3) void_window(offset, latency, errors);
+
+    // a write of B resets the deficit to one quantum of 2^15 units, which repays the debt
+    ctx_write(TARGET_FUNCTION_B, VOID_DEBT_FUNCTION, 128'(15));
+    model.fs[VOID_DEBT_FUNCTION].weight_log2 = 15;
+    read_latency_min = 20;
+    read_latency_max = 60;
+    wait_until_delivered(debt_queue, 8, 5000, "function whose debt was repaid");
+    stop_producing();
+    drain(20000, "voids");
+    check_error_registers();
+  endtask
+
   // block state over AHB, printed after a failed run
   bit [15:0] dump_registers[] = '{REG_STATUS, REG_CONTROL, REG_ERROR, REG_STALE_COUNT, REG_BAD_XID_COUNT,
                                   REG_CQ_DROP_COUNT, REG_ROUND};
@@ -2928,7 +3035,10 @@ module wqs_tb #(
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
-      "bist": run_bist();
+      "bist": begin
+        run_bist();
+        run_bist_faults();
+      end
       "bist_faults": run_bist_faults();
       "resets": run_resets();
       "errors": run_errors();
@@ -2939,6 +3049,7 @@ module wqs_tb #(
       "review": run_review();
       "drops": run_drops();
       "lanes": run_lanes();
+      "voids": run_voids();
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
