@@ -1648,25 +1648,26 @@ module wqs_tb #(
     return $sformatf("u_exchange.u_intr_mod.g_bank[%0d].u_bank.u_macro", index - 6);
   endfunction
 
-  function automatic string macro_list(input bit [31:0] bits);
+  function automatic string macro_list(input bit [63:0] bits);
     string text;
     text = "";
-    for (int index = 0; index < 32; index++)
-      if (bits[index]) text = {text, text == "" ? "" : ", ", index < MACROS ? macro_name(index) : "bit 31"};
+    for (int index = 0; index < 64; index++)
+      if (bits[index])
+        text = {text, text == "" ? "" : ", ", index < MACROS ? macro_name(index) : $sformatf("bit %0d", index)};
     return text == "" ? "none" : text;
   endfunction
 
   // every macro kind and every BIST group at least once, or with +all_macros each macro in turn
   // a coupling fault forces the victim when the aggressor cell rises
   task automatic run_bist_faults();
+    // macro bit, kind, row, bit, aggressor row, aggressor bit; the lane macros are lane 1 and the last lane
     int plan[6][6] = '{
-      // macro bit, kind, row, bit, aggressor row, aggressor bit
       '{4, macro_fault_pkg::COUPLE_TO_0, 30, 45, 31, 45},
       '{7, macro_fault_pkg::STUCK_AT_0, 127, 63, 0, 0},
       '{14, macro_fault_pkg::STUCK_AT_1, 0, 0, 0, 0},
-      '{16, macro_fault_pkg::COUPLE_TO_1, 200, 7, 10, 100},
-      '{21, macro_fault_pkg::STUCK_AT_1, 2047, 38, 0, 0},
-      '{30, macro_fault_pkg::STUCK_AT_0, 128, 31, 0, 0}
+      '{9 + 3 * (LANES - 1) + 1, macro_fault_pkg::COUPLE_TO_1, 200, 7, 10, 100},
+      '{9 + 3 * LANES, macro_fault_pkg::STUCK_AT_1, 2047, 38, 0, 0},
+      '{9 + 3 * LANES + 9, macro_fault_pkg::STUCK_AT_0, 128, 31, 0, 0}
     };
     longint start;
     int steps;
@@ -1677,9 +1678,9 @@ module wqs_tb #(
     bit [31:0] failed;
     bit [31:0] high_pass;
     bit [31:0] high_fail;
-    bit [31:0] expect_fail;
+    bit [63:0] expect_fail;
     steps = $test$plusargs("all_macros") ? MACROS : 6;
-    watchdog_cycles = 20000 + steps * 21000;
+    watchdog_cycles = cycle + 20000 + steps * 21000;
     power_on();
 
     @(negedge clk);
@@ -1718,14 +1719,13 @@ module wqs_tb #(
       reg_read(REG_BIST_FAIL, failed);
       reg_read(16'h02C, high_pass);
       reg_read(16'h038, high_fail);
-      expect_fail = 32'd1 << index;
-      if (failed != expect_fail)
-        fail("bist", $sformatf("%s faulty: BIST_FAIL %h names %s", macro_name(index), failed, macro_list(failed)));
-      if (passed != (32'h7FFF_FFFF & ~expect_fail))
-        fail("bist", $sformatf("%s faulty: BIST_PASS %h leaves out %s", macro_name(index), passed,
-                               macro_list(~passed & 32'h7FFF_FFFF)));
-      if (high_pass != 0 || high_fail != 0)
-        fail("bist", $sformatf("BIST_PASS_HI %h BIST_FAIL_HI %h at four lanes", high_pass, high_fail));
+      expect_fail = 64'd1 << index;
+      if ({high_fail, failed} != expect_fail)
+        fail("bist", $sformatf("%s faulty: BIST_FAIL_HI, BIST_FAIL %h %h name %s", macro_name(index), high_fail,
+                               failed, macro_list({high_fail, failed})));
+      if ({high_pass, passed} != (MACRO_MASK & ~expect_fail))
+        fail("bist", $sformatf("%s faulty: BIST_PASS_HI, BIST_PASS %h %h leave out %s", macro_name(index),
+                               high_pass, passed, macro_list(~{high_pass, passed} & MACRO_MASK)));
     end
     macro_fault_pkg::clear();
 
