@@ -383,20 +383,40 @@ clean:
 
 # continuous integration: the function checks, the flow at full size, the early sign-off of the
 # placed design and the project's own floorplan and slack checks
+# The function checks and the early sign-off need no later stage, and run beside the flow to be
+# reported last. signoff starts its three testbench builds together only when given 12 cores or
+# more. Each build then spends most of its time compiling the bench's main process on one core,
+# and the flow takes the cores left idle.
 CI_STAGE ?= final
 CI_SIGNOFF_DIR = $(BUILD_DIR)/signoff
+CI_FUNCTION_CORES ?= 15
+CI_EARLY_CORES ?= 4
+CI_PNR_THREADS ?= 8
+ci_make = $(MAKE) --no-print-directory PNR_THREADS=$(CI_PNR_THREADS)
 ci_reports = $(REPORT_DIR)/place/place.txt $(if $(filter final,$(CI_STAGE)),\
   $(REPORT_DIR)/eco/eco.txt $(foreach mode,func shift bist,$(REPORT_DIR)/final/timing_$(mode).txt))
 
 ci:
-	@mkdir -p $(LOG_DIR); passed=0; failed=0; \
-	step() { name=$$1; shift; echo "== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass"; \
-	  else failed=$$((failed + 1)); echo "== $$name: FAIL"; fi; }; \
-	step function signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)/function; \
-	step flow $(MAKE) --no-print-directory $(CI_STAGE); \
-	step floorplan $(MAKE) --no-print-directory check-floorplan; \
-	$(if $(filter final,$(CI_STAGE)),step equiv $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
-	step early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def --out $(CI_SIGNOFF_DIR)/early; \
+	@mkdir -p $(LOG_DIR); passed=0; failed=0; declare -A started; \
+	step() { local name=$$1 start=$$SECONDS; shift; echo "== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass ($$((SECONDS - start)) s)"; \
+	  else failed=$$((failed + 1)); echo "== $$name: FAIL ($$((SECONDS - start)) s)"; fi; }; \
+	beside() { local name=$$1; shift; echo "== $$name: started beside the flow, log $(LOG_DIR)/ci_$$name.log"; \
+	  { "$$@" && status=0 || status=$$?; echo "ended at $$SECONDS s"; exit $$status; } > $(LOG_DIR)/ci_$$name.log 2>&1 & \
+	  started[$$name]=$$!; }; \
+	finish() { local status; [ -n "$${started[$$1]:-}" ] || { echo "$$1: not started, the flow stopped before it"; return 1; }; \
+	  wait $${started[$$1]} && status=0 || status=$$?; cat $(LOG_DIR)/ci_$$1.log; return $$status; }; \
+	layout() { $(ci_make) place || return 1; \
+	  beside early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def -j $(CI_EARLY_CORES) \
+	    --out $(CI_SIGNOFF_DIR)/early; \
+	  $(ci_make) $(CI_STAGE); }; \
+	beside function signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	  --out $(CI_SIGNOFF_DIR)/function; \
+	step flow layout; \
+	step floorplan $(ci_make) check-floorplan; \
+	$(if $(filter final,$(CI_STAGE)),step equiv $(ci_make) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
 	step reports python3 scripts/check_flow_reports.py signoff/pending $(ci_reports); \
+	step early finish early; \
+	step function finish function; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
