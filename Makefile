@@ -385,29 +385,29 @@ clean:
 # placed design and the project's own floorplan and slack checks
 # The function checks and the early sign-off need no later stage, and run beside the flow to be
 # reported last. signoff starts its three testbench builds together only when given 12 cores or
-# more. Each build then spends most of its time compiling the bench's main process on one core,
-# and the flow takes the cores left idle.
+# more. Each build then spends most of its time compiling the bench's main process on one core.
+# Those compiles set the length of the run, so every other step runs at a lower priority.
 CI_STAGE ?= final
 CI_SIGNOFF_DIR = $(BUILD_DIR)/signoff
 CI_FUNCTION_CORES ?= 15
 CI_EARLY_CORES ?= 4
 CI_PNR_THREADS ?= 8
-ci_make = $(MAKE) --no-print-directory PNR_THREADS=$(CI_PNR_THREADS)
+ci_make = nice -n 5 $(MAKE) --no-print-directory PNR_THREADS=$(CI_PNR_THREADS)
 ci_reports = $(REPORT_DIR)/place/place.txt $(if $(filter final,$(CI_STAGE)),\
   $(REPORT_DIR)/eco/eco.txt $(foreach mode,func shift bist,$(REPORT_DIR)/final/timing_$(mode).txt))
 
 ci:
 	@mkdir -p $(LOG_DIR); passed=0; failed=0; declare -A started; \
-	step() { local name=$$1 start=$$SECONDS; shift; echo "== $$name"; \
-	  if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass ($$((SECONDS - start)) s)"; \
-	  else failed=$$((failed + 1)); echo "== $$name: FAIL ($$((SECONDS - start)) s)"; fi; }; \
-	beside() { local name=$$1; shift; echo "== $$name: started beside the flow, log $(LOG_DIR)/ci_$$name.log"; \
+	step() { local name=$$1; shift; echo "== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "== $$name: pass at $$SECONDS s"; \
+	  else failed=$$((failed + 1)); echo "== $$name: FAIL at $$SECONDS s"; fi; }; \
+	beside() { local name=$$1; shift; echo "== $$name: started beside the flow at $$SECONDS s, log $(LOG_DIR)/ci_$$name.log"; \
 	  { "$$@" && status=0 || status=$$?; echo "ended at $$SECONDS s"; exit $$status; } > $(LOG_DIR)/ci_$$name.log 2>&1 & \
 	  started[$$name]=$$!; }; \
 	finish() { local status; [ -n "$${started[$$1]:-}" ] || { echo "$$1: not started, the flow stopped before it"; return 1; }; \
 	  wait $${started[$$1]} && status=0 || status=$$?; cat $(LOG_DIR)/ci_$$1.log; return $$status; }; \
 	layout() { $(ci_make) place || return 1; \
-	  beside early signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def -j $(CI_EARLY_CORES) \
+	  beside early nice -n 5 signoff run signoff/$(TOP).toml --early $(PNR_DIR)/place.def -j $(CI_EARLY_CORES) \
 	    --out $(CI_SIGNOFF_DIR)/early; \
 	  $(ci_make) $(CI_STAGE); }; \
 	beside function signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
