@@ -416,6 +416,7 @@ ci:
 	step floorplan $(ci_make) check-floorplan; \
 	$(if $(filter final,$(CI_STAGE)),step equiv $(ci_make) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
 	step reports python3 scripts/check_flow_reports.py signoff/pending $(ci_reports); \
+	step lanes $(ci_make) bench-lanes; \
 	step early finish early; \
 	step function finish function; \
 	echo "ci: $$passed passed, $$failed failed"; \
