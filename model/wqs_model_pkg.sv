@@ -57,6 +57,15 @@ package wqs_model_pkg;
     return (q * 7 + 3) % 2048;
   endfunction
 
+  // timer interrupt window, in clk cycles from the write response to the handshake on irq_
+  function automatic longint timer_earliest(int threshold);
+    return longint'(threshold) * 256;
+  endfunction
+
+  function automatic longint timer_latest(int threshold);
+    return longint'(threshold) * 256 + (threshold >= 128 ? 8192 : 7680);
+  endfunction
+
   function automatic int charge_of(bit [31:0] length);
     longint units;
     units = (longint'(length) + 63) / 64;
@@ -188,6 +197,7 @@ package wqs_model_pkg;
     longint last_write_cycle;
     longint last_irq_cycle;
     longint oldest_unreported;
+    longint ready_low_at_oldest;
     // slot -> phase, posted and acknowledged
     bit visible[int];
     int host_head;
@@ -281,6 +291,7 @@ package wqs_model_pkg;
     int race_window;
     int disable_window;
     int timer_slack;
+    longint irq_ready_low_cycles;
     int vector_owner[int];
     int stale_count;
     int bad_xid_count;
@@ -303,7 +314,7 @@ package wqs_model_pkg;
       for (int f = 0; f < FUNCTIONS; f++) fs[f] = new(f);
       race_window = 256;
       disable_window = 32;
-      timer_slack = 64;
+      timer_slack = 0;
     endfunction
 
     // state lost by a core reset, where contexts keep every field but the enables
@@ -626,7 +637,10 @@ package wqs_model_pkg;
       end
       queue.visible[record.slot] = record.phase;
       queue.last_write_cycle = cycle;
-      if (queue.oldest_unreported < 0) queue.oldest_unreported = cycle;
+      if (queue.oldest_unreported < 0) begin
+        queue.oldest_unreported = cycle;
+        queue.ready_low_at_oldest = irq_ready_low_cycles;
+      end
       queue.pending_count++;
       if (queue.timed()) return "";
       if (queue.pending_count >= (queue.count_threshold > 1 ? queue.count_threshold : 1)) begin
@@ -656,17 +670,32 @@ package wqs_model_pkg;
       // shortly before the previous interrupt justifies this one
       if (cq[q].last_write_cycle <= cq[q].last_irq_cycle - race_window)
         return $sformatf("interrupt for queue %0d with no completion acknowledged since the previous one", q);
+      if (cq[q].oldest_unreported >= 0 && cycle - cq[q].oldest_unreported > timer_limit(q)) begin
+        string message;
+        message = $sformatf("timer interrupt for queue %0d %0d cycles after a completion, beyond %0d (timer threshold %0d)",
+                            q, cycle - cq[q].oldest_unreported, timer_limit(q), cq[q].timer_threshold);
+        cq[q].last_irq_cycle = cycle;
+        cq[q].oldest_unreported = -1;
+        cq[q].pending_count = 0;
+        return message;
+      end
       cq[q].last_irq_cycle = cycle;
       cq[q].oldest_unreported = -1;
       cq[q].pending_count = 0;
       return "";
     endfunction
 
+    // the latest time moves out by the cycles in which irq_ready is low
+    function longint timer_limit(int q);
+      return timer_latest(cq[q].timer_threshold) + timer_slack +
+             (irq_ready_low_cycles - cq[q].ready_low_at_oldest);
+    endfunction
+
     // every acknowledged completion of a timed queue is followed by an interrupt in time
     function string timer_deadline(int q);
       longint limit;
       if (!cq[q].timed() || cq[q].oldest_unreported < 0) return "";
-      limit = longint'(cq[q].timer_threshold) * 256 + 2304 + timer_slack;
+      limit = timer_limit(q);
       if (cycle - cq[q].oldest_unreported <= limit) return "";
       cq[q].oldest_unreported = -1;
       if (!cq[q].irq_enable) return "";

@@ -1151,8 +1151,8 @@ module wqs_tb #(
     timer_wait = 64;
     foreach (active[i])
       if (model.cq[active[i]].timed() && model.cq[active[i]].oldest_unreported >= 0 &&
-          model.cq[active[i]].timer_threshold * 256 + 2304 + model.timer_slack + 8 > timer_wait)
-        timer_wait = model.cq[active[i]].timer_threshold * 256 + 2304 + model.timer_slack + 8;
+          timer_latest(model.cq[active[i]].timer_threshold) + model.timer_slack + 8 > timer_wait)
+        timer_wait = int'(timer_latest(model.cq[active[i]].timer_threshold)) + model.timer_slack + 8;
     repeat (timer_wait) @(negedge clk);
     foreach (active[i]) begin
       string message;
@@ -2307,32 +2307,78 @@ module wqs_tb #(
                             model.fs[q / 8].weight_log2));
   endtask
 
+  // timer window probes
+
+  longint write_responses;
+  int load_queues[$];
+  bit load_on;
+  longint load_on_cycle;
+  longint load_off_cycle;
+  longint load_on_responses;
+  longint load_off_responses;
+
+  always @(posedge clk) begin
+    if (rst_n && irq_ready !== 1'b1) model.irq_ready_low_cycles++;
+    if (rst_n && wm_bvalid === 1'b1 && wm_bready === 1'b1 && wm_bresp == 2'b00) write_responses++;
+  end
+
+  function automatic void switch_load(input bit on);
+    load_on = on;
+    foreach (load_queues[i]) to_produce[load_queues[i]] = on ? 1 << 30 : 0;
+    if (on) begin
+      load_on_cycle = cycle;
+      load_on_responses = write_responses;
+    end else begin
+      load_off_cycle = cycle;
+      load_off_responses = write_responses;
+    end
+  endfunction
+
+  // Waits for the timer interrupt of q, switching the load at the given cycles, and holds the interrupt to the
+  // window of its threshold. The window holds only while irq_ready stays high, so a low cycle fails the case.
+  task automatic wait_timer_interrupt(input int q, input int threshold, input longint responded,
+                                      input longint ready_low, input longint load_on_at, input longint load_off_at,
+                                      input string label, output longint delay);
+    longint earliest;
+    longint latest;
+    earliest = timer_earliest(threshold);
+    latest = timer_latest(threshold);
+    delay = -1;
+    while (model.cq[q].last_irq_cycle < responded && cycle - responded <= latest + 256 && !finished) begin
+      @(negedge clk);
+      if (cycle == load_on_at) switch_load(1);
+      if (cycle == load_off_at) switch_load(0);
+    end
+    if (model.cq[q].last_irq_cycle < responded) begin
+      fail("irq", $sformatf("%s: no interrupt for queue %0d within %0d cycles of its write response", label, q,
+                            latest + 256));
+      return;
+    end
+    delay = model.cq[q].last_irq_cycle - responded;
+    note($sformatf("%s: interrupt %0d cycles after the write response, window %0d to %0d", label, delay, earliest,
+                   latest));
+    if (model.irq_ready_low_cycles != ready_low)
+      fail("irq", $sformatf("%s: irq_ready low in %0d cycles before the interrupt", label,
+                            model.irq_ready_low_cycles - ready_low));
+    if (delay < earliest || delay > latest)
+      fail("irq", $sformatf("%s: interrupt for queue %0d %0d cycles after its write response, outside %0d to %0d",
+                            label, q, delay, earliest, latest));
+  endtask
+
   // one completion on a drained queue whose count threshold never fires, so only the timer can send its interrupt
   task automatic timer_interrupt_delay(input int q, input int threshold);
     longint acknowledged;
+    longint ready_low;
     longint delay;
-    longint earliest;
-    longint latest;
-    earliest = longint'(threshold) * 256 - 2304;
-    latest = longint'(threshold) * 256 + 2304;
     model.configure_moderation(q, 255, threshold);
     ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
     acknowledged = model.cq[q].last_write_cycle;
     produce(q, 1);
     while (model.cq[q].last_write_cycle == acknowledged && !finished) @(negedge clk);
     acknowledged = model.cq[q].last_write_cycle;
-    while (model.cq[q].last_irq_cycle < acknowledged && cycle - acknowledged <= latest + 256 && !finished)
-      @(negedge clk);
-    if (model.cq[q].last_irq_cycle < acknowledged) begin
-      fail("irq", $sformatf("timer threshold %0d: no interrupt for queue %0d within %0d cycles of its write response",
-                            threshold, q, latest + 256));
-      return;
-    end
-    delay = model.cq[q].last_irq_cycle - acknowledged;
-    note($sformatf("timer threshold %0d: interrupt %0d cycles after the write response", threshold, delay));
-    if (delay < earliest || delay > latest)
-      fail("irq", $sformatf("timer threshold %0d: interrupt for queue %0d %0d cycles after its write response, outside %0d to %0d",
-                            threshold, q, delay, earliest, latest));
+    ready_low = model.irq_ready_low_cycles;
+    wait_timer_interrupt(q, threshold, acknowledged, ready_low, -1, -1, $sformatf("timer threshold %0d", threshold),
+                         delay);
     wait_queue_drained(q, 10000, $sformatf("timer threshold %0d", threshold));
   endtask
 
