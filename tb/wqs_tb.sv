@@ -2482,6 +2482,95 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
+  localparam int TIMER_LOAD_MIN = 150;
+
+  // One completion starts the timer of q while the load queues are switched on or off, and the load is
+  // relative to the write response (a negative load_from starts it that many cycles before the completion).
+  task automatic timer_load_case(input int q, input int threshold, input int load_from, input int load_to,
+                                 input string load_text);
+    longint responded;
+    longint ready_low;
+    longint idle_responses;
+    longint delay;
+    longint load_cycles;
+    string label;
+    label = $sformatf("timer threshold %0d, %s", threshold, load_text);
+    model.configure_moderation(q, 255, threshold);
+    ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
+    if (load_from < 0) begin
+      switch_load(1);
+      repeat (-load_from) @(negedge clk);
+    end
+
+    responded = model.cq[q].last_write_cycle;
+    produce(q, 1);
+    while (model.cq[q].last_write_cycle == responded && !finished) @(negedge clk);
+    responded = model.cq[q].last_write_cycle;
+    ready_low = model.irq_ready_low_cycles;
+    idle_responses = write_responses;
+    wait_timer_interrupt(q, threshold, responded, ready_low, load_from >= 0 ? responded + load_from : -1,
+                         load_to >= 0 ? responded + load_to : -1, label, delay);
+    if (load_on) switch_load(0);
+
+    // the load must have been applied as the case says
+    if (load_from >= 0) begin
+      if (load_on_cycle < responded) begin
+        fail("bench", $sformatf("%s: interrupt before the load started", label));
+        return;
+      end
+      if (load_on_responses != idle_responses)
+        fail("bench", $sformatf("%s: %0d completions in the idle cycles before the load", label,
+                                load_on_responses - idle_responses));
+    end
+    load_cycles = load_off_cycle - load_on_cycle;
+    note($sformatf("%s: %0d completions in %0d cycles of load, %0d per 1000 cycles", label,
+                   load_off_responses - load_on_responses, load_cycles,
+                   (load_off_responses - load_on_responses) * 1000 / (load_cycles > 0 ? load_cycles : 1)));
+    if ((load_off_responses - load_on_responses) * 1000 < TIMER_LOAD_MIN * load_cycles)
+      fail("bench", $sformatf("%s: completion load below %0d per 1000 cycles", label, TIMER_LOAD_MIN));
+
+    settle(20000, label);
+    wait_queue_drained(q, 10000, label);
+  endtask
+
+  // timer interrupts of one queue while the completion load of sixteen others changes
+  task automatic run_timerload();
+    int q;
+    watchdog_cycles = cycle + 200000;
+    power_on();
+    check_identity();
+    start_traffic();
+    for (int f = 0; f < 8; f++) begin
+      setup_function(f, 32, 7 + f % 4);
+      for (int k = 0; k < 2; k++) begin
+        int load_q;
+        load_q = queue_of(f, k);
+        setup_queue(load_q, 5, 5, 31, 1, 1 + load_q % 4, 0);
+        activate(load_q, 0, 4, 8, 64, 128);
+        load_queues.push_back(load_q);
+      end
+    end
+    q = 15 * 8 + 5;
+    setup_function(15, 8, 3);
+    setup_queue(q, 5, 5, 31, 1, 255, 1);
+    activate(q, 0, 1, 1, 64, 64);
+    repeat (200) @(negedge clk);
+
+    // short units
+    timer_load_case(q, 3, -600, -1, "full load throughout");
+    timer_load_case(q, 12, -600, 1500, "full load for the first 1500 cycles");
+    timer_load_case(q, 12, 2600, -1, "idle, full load from cycle 2600");
+    timer_load_case(q, 1, 100, -1, "idle, full load from cycle 100");
+
+    // long units, at an even and an odd threshold
+    timer_load_case(q, 128, -600, 6000, "full load for the first 6000 cycles");
+    timer_load_case(q, 129, 32500, -1, "idle, full load from cycle 32500");
+
+    stop_producing();
+    drain(30000, "timerload");
+    check_error_registers();
+  endtask
+
   // directed ordering cases
   task automatic run_ordering();
     int q;
@@ -3090,12 +3179,16 @@ module wqs_tb #(
       "errors": run_errors();
       "pool": run_pool();
       "backpressure": run_backpressure();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_timerload();
+      end
       "ordering": run_ordering();
       "review": run_review();
       "drops": run_drops();
       "lanes": run_lanes();
       "voids": run_voids();
+      "timerload": run_timerload();
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
