@@ -291,9 +291,11 @@ runs are named as in *Runs*.
        without a visit, which bounds the time between two visits of a word
        to 7,168 cycles.
      - config passes, with the timer interrupt 1,004, 4,038 and 10,540
-       cycles after the write response at thresholds 2, 12 and 40, and the
-       hot-queue figure of ordering is 386 entries per 1,000 cycles (388
-       before). No run changes the load on purpose while a word counts, and
-       the testbench still checks the earlier window, from threshold x 256
-       - 2,304 to threshold x 256 + 2,304 cycles, not the one in the
-       interface.
+       cycles after the write response at thresholds 2, 12 and 40, held to
+       the interface's window. Its second phase holds a probe queue's timer
+       interrupt to the window while sixteen other queues switch between
+       idle and full load (thresholds 1, 3, 12, 128 and 129), and fails on
+       a deadline one unit early and on the earlier timer. The latest time
+       is not a bound when the two-entry timer queue is full (many CQs
+       expiring together, or ``irq_ready`` stalls), since a due word then
+       waits for its next visit, and no run reaches that case.
