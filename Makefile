@@ -348,8 +348,11 @@ views-commit: views
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $(SMALL_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
+# a release run adds --record, so that its figures become the record
+SIGNOFF_FLAGS ?=
+
 signoff: final check-floorplan views
-	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
 # the project's own checks on the final layout, one line each
