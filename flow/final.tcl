@@ -48,6 +48,8 @@ foreach mode {func shift bist} {
     set env(TIMING_SPEF) $pnr_dir/final.spef
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(PNR_THREADS) \
         -log $report_dir/timing_$mode.log flow/mode_timing.tcl >@ stdout 2>@ stderr
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(PNR_THREADS) \
+        -log $report_dir/clock_slew_$mode.log flow/mode_clock_slew.tcl >@ stdout 2>@ stderr
 }
 
 # figures

@@ -21,6 +21,9 @@ puts $report [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f %%)" $cells [dict 
 close $report
 puts [exec cat $report_dir/$stage.txt]
 
+source flow/clock_slew.tcl
+write_clock_slews $report_dir/clock_slew.txt func {slow fast}
+
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $report_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
