@@ -49,54 +49,70 @@ set_propagated_clock [all_clocks]
 report_cts -out_file $report_dir/clock_tree.txt
 
 # macro clock pins onto the register tree
-# Each macro gets a clock buffer of its own beside its clock pins. It is driven from the net
-# above the nearest leaf buffer that the macro's old net reaches through buffers alone, so
-# the macro sees the ungated clock with about the registers' insertion delay.
-set leaves [dict create]
+# Each macro gets a clock buffer of its own beside its clock pins, fed by a buffer that stands
+# beside the driver of the nearest leaf buffer's net and taps that driver's input. The macro
+# thus sees the ungated clock through as many stages as the registers. The long wire to the
+# macro lies between the two buffers, where it carries one input pin: hung on the tree itself
+# it slowed whole leaf nets past the clock-path slew limit.
+set parents [dict create]
 set by_macro [dict create]
 foreach entry $detached {
     lassign $entry iterm root
     dict lappend by_macro [$iterm getInst] $iterm
     dict set roots [$iterm getInst] $root
 }
+set db [ord::get_db]
+set feed_master [$db findMaster $macro_clock_feed]
+set buffer_master [$db findMaster $macro_clock_buffer]
 set index 0
+set direct 0
 dict for {macro iterms} $by_macro {
     set root [dict get $roots $macro]
-    if {![dict exists $leaves $root]} {
+    if {![dict exists $parents $root]} {
         set found {}
-        set nets [list $root]
+        set nets [list [list $root ""]]
         while {[llength $nets] > 0} {
-            set net [lindex $nets 0]
+            lassign [lindex $nets 0] net parent
             set nets [lrange $nets 1 end]
             set driver ""
             set has_register 0
+            set next {}
             foreach pin [$net getITerms] {
                 set inst [$pin getInst]
                 if {[$pin isOutputSignal]} {
                     set driver $inst
                 } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                    lappend nets [[$inst findITerm Y] getNet]
+                    lappend next [[$inst findITerm Y] getNet]
                 } elseif {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm SI] ne "NULL"} {
                     set has_register 1
                 }
             }
-            if {$has_register && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-                lappend found $driver
+            set buffered [expr {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]}]
+            if {$has_register && $buffered} {
+                lappend found [list $driver $parent]
+            }
+            foreach child $next {
+                lappend nets [list $child [expr {$buffered ? $driver : ""}]]
             }
         }
-        dict set leaves $root $found
+        dict set parents $root $found
     }
+
+    # the nearest driver of a leaf net, else the nearest leaf when the leaf net has no buffer above
     set shape [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
     set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
     set best ""
     set best_distance -1
-    foreach driver [dict get $leaves $root] {
-        lassign [centre_of $driver] x y
+    foreach pair [dict get $parents $root] {
+        lassign $pair leaf parent
+        set tap [expr {$parent ne "" ? $parent : $leaf}]
+        lassign [centre_of $tap] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
-            set best $driver
+            set best $tap
             set best_distance $distance
+            set best_is_leaf [expr {$parent eq ""}]
         }
     }
     if {$best eq ""} {
@@ -105,18 +121,31 @@ dict for {macro iterms} $by_macro {
         }
         continue
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_${index}_buffer"]
+
     set net [odb::dbNet_create $block "macro_clock_$index"]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_${index}_buffer"]
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
     }
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+    if {$best_is_leaf} {
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        incr direct
+    } else {
+        set feed_net [odb::dbNet_create $block "macro_clock_${index}_feed"]
+        set feed [odb::dbInst_create $block $feed_master "macro_clock_${index}_feed"]
+        [$feed findITerm A] connect [[$best findITerm A] getNet]
+        [$feed findITerm Y] connect $feed_net
+        [$buffer findITerm A] connect $feed_net
+        lassign [centre_of $best] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+    }
     incr index
 }
-puts "clock tree: $index macro clock buffers"
+puts "clock tree: $index macro clock buffers, [expr {$index - $direct}] of them fed from the level above the leaves"
 global_connect
 detailed_placement
 

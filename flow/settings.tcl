@@ -128,6 +128,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
+# a macro's clock pins load 25 fF each
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_feed BUFx12_ASAP7_75t_L
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_delay_step 15
 set clock_delay_max 16
