@@ -366,7 +366,7 @@ signoff-own: $(PNR_DIR)/final.odb
 	  else failed=$$((failed + 1)); echo "FAIL $$name (log $(OWN_DIR)/$$name.log)"; fi; }; \
 	check scan_shift tools/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt $(BUILD_DIR)/scan; \
 	check vt_mix python3 scripts/check_vt_mix.py $(PNR_DIR)/final.def $(SLVT_MAX_PCT); \
-	check clock_tree python3 scripts/check_clock_tree.py $(REPORT_DIR)/final $(SDC_FILES); \
+	check clock_tree python3 scripts/check_clock_tree.py $(REPORT_DIR)/final $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST); \
 	check route_layers python3 scripts/check_route_layers.py $(PNR_DIR)/final.def $(TECH_LEF) \
 	  $(SIGNAL_TOP_LAYER) $(SUPPLY_LAYERS); \
 	check collars env CHECK_DEF=$(PNR_DIR)/final.def REPORT_DIR=$(OWN_DIR) PNR_DIR=$(PNR_DIR) \
