@@ -66,6 +66,7 @@ set feed_master [$db findMaster $macro_clock_feed]
 set buffer_master [$db findMaster $macro_clock_buffer]
 set index 0
 set direct 0
+set feeds [dict create]
 dict for {macro iterms} $by_macro {
     set root [dict get $roots $macro]
     if {![dict exists $parents $root]} {
@@ -99,19 +100,23 @@ dict for {macro iterms} $by_macro {
     }
 
     # the nearest driver of a leaf net, else the nearest leaf when the leaf net has no buffer above
+    # Each feed already on a tap net counts as macro_feed_spread microns more, so that a row of
+    # macros spreads its feeds over the nets near by.
     set shape [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
     set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
     set best ""
-    set best_distance -1
+    set best_cost -1
     foreach pair [dict get $parents $root] {
         lassign $pair leaf parent
         set tap [expr {$parent ne "" ? $parent : $leaf}]
+        set tap_net [[$tap findITerm A] getNet]
         lassign [centre_of $tap] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
+        set cost [expr {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] \
+            + $macro_feed_spread * ([dict exists $feeds $tap_net] ? [dict get $feeds $tap_net] : 0)}]
+        if {$best_cost < 0 || $cost < $best_cost} {
             set best $tap
-            set best_distance $distance
+            set best_cost $cost
             set best_is_leaf [expr {$parent eq ""}]
         }
     }
@@ -122,7 +127,9 @@ dict for {macro iterms} $by_macro {
         continue
     }
 
+    dict incr feeds [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_${index}_buffer"]
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
@@ -135,6 +142,7 @@ dict for {macro iterms} $by_macro {
         incr direct
     } else {
         set feed_net [odb::dbNet_create $block "macro_clock_${index}_feed"]
+        $feed_net setSigType CLOCK
         set feed [odb::dbInst_create $block $feed_master "macro_clock_${index}_feed"]
         [$feed findITerm A] connect [[$best findITerm A] getNet]
         [$feed findITerm Y] connect $feed_net
@@ -146,6 +154,93 @@ dict for {macro iterms} $by_macro {
     incr index
 }
 puts "clock tree: $index macro clock buffers, [expr {$index - $direct}] of them fed from the level above the leaves"
+
+# long branches
+# A load farther than clock_branch_max from the driver of its tree net gets a buffer halfway
+# there. The placement estimate put the worst such net at 55 ps at the slow corner, and the
+# extraction at 97 ps. A net with one load keeps its wire, since the tree builder sized its
+# driver for that load: a buffer on the clk root net put 20 ps on every register.
+set far {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || $loads < 2} {
+        continue
+    }
+    lassign [centre_of $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [centre_of [$iterm getInst]] x y
+        if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_branch_max} {
+            lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
+        }
+    }
+}
+foreach entry $far {
+    lassign $entry pin x y
+    insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name clock_branch -net_name clock_branch
+}
+foreach net [$block getNets] {
+    if {[string match clock_branch* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "clock tree: [llength $far] long branches buffered"
+
+# wide wires on long nets above the leaves
+# A net that drives only buffers and clock gates, a macro feed among them, and reaches a load
+# farther than clock_wide_span from its driver is routed at twice the width and spacing, which
+# halves its resistance. On such nets the extraction came out up to 40 ps slower than the
+# placement estimate that the tree is built from. Given to every net above the leaves, the
+# wide wires crowded the top edge, and a leaf net there took a 150 um detour.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        lappend loads [$iterm getInst]
+        if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 0
+        }
+    }
+    if {!$trunk || $driver eq "" || [llength $loads] == 0} {
+        continue
+    }
+    lassign [centre_of $driver] driver_x driver_y
+    set span 0.0
+    foreach load $loads {
+        lassign [centre_of $load] x y
+        set span [expr {max($span, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
+    }
+    if {$span > $clock_wide_span} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "clock tree: $trunks long nets above the leaves on wide wires"
 global_connect
 detailed_placement
 
