@@ -147,7 +147,7 @@ set slew_margin 10
 # routing
 set route_layer_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
-set eco_hold_margin 5
+set eco_hold_margin 10
 # sign-off's extraction read 9.2 ps less than the flow's on the worst path of run S3
 set eco_setup_margin 12
 set rcx_rules $platform/rcx_patterns.rules
