@@ -1622,3 +1622,79 @@ delay of 952 ps in both directions, without clock latency, and are not
 timed for hold. ``rst_n`` is bounded by 952 ps and ``hresetn`` by 2,500 ps
 into their synchronizers in the same way. In shift mode both clocks run in
 phase at 100 MHz, so the crossings are timed as ordinary paths there.
+
+Clock tree
+----------
+
+Each clock is one buffered tree from its port. The tree is built on the
+placed design from LVT buffers (BUFx4, BUFx8 and BUFx12, with a BUFx16f at
+the root). Its skew is bounded to 30 ps, and the registers' clock pins are
+aimed at 60 ps of slew, both at the slow corner. Clock gates may be copied so
+that each copy stands nearer its registers.
+
+The clock pins of the SRAM macros and register files are taken off before the
+tree is built. Afterwards each macro gets a BUFx16f beside its clock pins,
+driven by a BUFx12 feed that stands beside the driver of a leaf net and taps
+that driver's input. A macro thus sees the ungated clock through as many
+stages as the registers, and the long wire to it carries a single input pin.
+A feed already on a net counts as 10 um of extra distance, so a row of macros
+spreads its feeds over the nets near by.
+
+Two rules keep the long nets of the tree fast. A load farther than 100 um
+from the driver of its net gets a BUFx12 halfway. A net that drives only
+buffers and clock gates and reaches a load farther than 60 um is routed at
+twice the width and spacing. Both are needed because the extracted slew of
+such nets came out more than 40 ps above the placement estimate from which
+the tree is built. Wide wires on every net above the leaves crowded the top
+edge of the core, where a leaf net then took a long detour.
+
+For scan shift, hclk gets delay buffers at its root until the middle of its
+register latencies meets that of clk.
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of the clock network is held to 70 ps of slew. This covers the
+buffers, the clock gates and any other logic on the tree, and the clock pins
+of registers, latches and macros. The limit is the same for clk and hclk in
+all three modes, the shift clocks included, and the constraints state it once
+with ``set_max_transition -clock_path``. One value serves every corner, so it
+binds at the slow corner, where the slews are largest.
+
+The value is the lowest of three bounds at the slow corner, rounded down to
+leave room for the extraction at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Bound
+     - At SS
+     - Basis
+   * - Sign-off's 60 ps at the registers' clock pins at the typical corner
+     - 74 ps
+     - A register clock pin above 45 ps at SS has 1.24 to 1.57 times its
+       slew at TT on this tree
+   * - Launch spread within a third of the 30 ps skew bound
+     - 76 ps
+     - The SDFHx1 clock-to-Q at SS grows by 0.27 ps per ps of clock slew
+       between 40 and 80 ps, and the register pins have a median of 39 ps
+   * - Characterized range of the timing views
+     - 227 ps
+     - Cells are characterized at clock slews of 5 to 320 ps, macro clock
+       pins at 9 to 227 ps
+
+At 70 ps a register's clock pin stays at or under 56 ps at the typical
+corner, and a register clocked at the limit launches about 8 ps later than
+one at the median slew. The limit falls in the 40 to 80 ps step of the scan
+flop and clock gate tables, well inside their range. The 10 ps between the
+tree's aim and the limit covers the usual difference between the estimate and
+the extraction at the register pins. It does not cover a leaf wire that
+detours in detailed routing, which has added up to 23 ps at a single
+register.
+
+The project's clock-tree check reads the slew at every clock-tree pin from the
+final stage's reports, at the slow and fast corners of the flow and in each
+mode. It fails on a pin over the limit of its mode's constraints, on a pin
+without a slew check, and on a missing report, mode or corner. The flow has
+no typical corner, which sign-off's clock check covers.
