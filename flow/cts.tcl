@@ -141,7 +141,9 @@ dict for {macro iterms} $by_macro {
         [$buffer findITerm A] connect [[$best findITerm A] getNet]
         incr direct
     } else {
-        set feed_net [odb::dbNet_create $block "macro_clock_${index}_feed"]
+        # The net is named apart from its buffer: a SPEF reader takes a net that shares an
+        # instance's name for that instance, and loses the net's parasitics.
+        set feed_net [odb::dbNet_create $block "macro_feed_$index"]
         $feed_net setSigType CLOCK
         set feed [odb::dbInst_create $block $feed_master "macro_clock_${index}_feed"]
         [$feed findITerm A] connect [[$best findITerm A] getNet]
