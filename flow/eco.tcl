@@ -74,12 +74,6 @@ hold_on_reset_ports
 unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 repair_each_mode -hold -hold_margin $eco_hold_margin
-
-# shift view: a chain that starts on hclk cells takes scan_in, timed from the clk tree, into
-# flops on the later hclk tree, and only this view checks that hold
-read_sdc $::env(SDC_SHIFT)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_each_mode -setup -setup_margin $eco_setup_margin
