@@ -86,6 +86,48 @@ unset_case_analysis [get_ports $collar_select_port]
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+
+# clock-tree slew on the routed tree
+# A routed net of the tree can come out a few ps over its estimate, most often a net above
+# the leaves that also feeds macro clock buffers. Its driver goes one size up where a pin of
+# the net is within clock_slew_guard of the limit at the slow corner.
+source flow/clock_slew.tcl
+set clock_slew_guard 4.0
+set clock_buffer_next {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set tree_pins [dict create]
+foreach row [clock_tree_pins] {
+    dict set tree_pins [lindex $row 2] 1
+}
+set scratch $report_dir/clock_slew_checks.txt
+report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
+set checks_file [open $scratch]
+set drivers [dict create]
+while {[gets $checks_file line] >= 0} {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]} {
+        continue
+    }
+    if {![dict exists $tree_pins $pin] || $slew < $limit - $clock_slew_guard} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_property $driver instance]] $slew
+    }
+}
+close $checks_file
+set upsized 0
+dict for {name slew} $drivers {
+    set cell [get_property [get_cells $name] ref_name]
+    if {[dict exists $clock_buffer_next $cell]} {
+        replace_cell [get_cells $name] [dict get $clock_buffer_next $cell]
+        puts "eco: clock driver $name $cell to [dict get $clock_buffer_next $cell], a load at $slew ps"
+        incr upsized
+    }
+}
+puts "eco: $upsized clock-tree drivers one size up"
 detailed_placement
 
 # wires of every net on a new, resized or moved cell are taken out and routed again
