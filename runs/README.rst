@@ -334,6 +334,61 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `R20, T20 and S4 <r20-s4.rst>`__
+   * - V1
+     - R20
+     - core 413.64 x 168.75
+     - hand-off views and model comparison
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `V1 <v1.rst>`__
+   * - R21a
+     - commit 6b21b73, 85,822 cells
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +12.5
+     - 0
+     - +10.8 (shift at SS -13.3)
+     - 0
+     - 0
+     - 15,614
+     - `R21 <r21.rst>`__
+   * - R21b
+     - R21a netlist
+     - core 413.64 x 168.75
+     - ECO, stopped
+     - func -569.3
+     - -4,498.4
+     - +12.4
+     - \-
+     - \-
+     - \-
+     - `R21 <r21.rst>`__
+   * - R21c
+     - R21a netlist
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +35.8, bist +12.4
+     - 0
+     - +12.4 (shift at SS +24.6)
+     - 0
+     - 0
+     - 15,854
+     - `R21 <r21.rst>`__
+   * - R21
+     - R21a netlist, commit e605338
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +35.4, bist +35.4
+     - 0
+     - +12.4 (shift at SS +22.2)
+     - 0
+     - 0
+     - 15,854
+     - `R21 <r21.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
