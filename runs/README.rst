@@ -371,7 +371,7 @@ stage's own figures in func mode after its setup repair.
      - R21a netlist
      - core 413.64 x 168.75
      - final, after the ECO
-     - func +35.8, bist +12.4
+     - func +35.8
      - 0
      - +12.4 (shift at SS +24.6)
      - 0
