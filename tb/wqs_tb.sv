@@ -744,74 +744,98 @@ module wqs_tb #(
     ahb_busy = 1;
   endtask
 
+  // A plain task body is copied by Verilator into every caller, but a fork branch becomes a function of its own.
+  // The bus helpers and setup_queue therefore keep their bodies in a fork with one branch, and each run is
+  // called in one, which keeps the C++ of the main process small enough to compile in minutes. The branch
+  // starts at once and join resumes the caller in the same time step, so the timing is unchanged.
   task automatic ahb_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
                             output bit [31:0] read_data, output int response);
     logic [31:0] data;
-    u_ahb.transfer(write, address, write_data, 3'd2, data, response);
-    if (response == u_ahb.BROKEN) fail("ahb", u_ahb.problem);
-    if (!write && response == u_ahb.OKAY && $isunknown(data))
-      fail("ahb", $sformatf("read of %h returned unknown data %h", address, data));
-    read_data = data;
-    if (trace) note($sformatf("AHB %s %h data %h response %0d", write ? "write" : "read", address,
-                              write ? write_data : read_data, response));
+    fork
+      begin
+        u_ahb.transfer(write, address, write_data, 3'd2, data, response);
+        if (response == u_ahb.BROKEN) fail("ahb", u_ahb.problem);
+        if (!write && response == u_ahb.OKAY && $isunknown(data))
+          fail("ahb", $sformatf("read of %h returned unknown data %h", address, data));
+        read_data = data;
+        if (trace) note($sformatf("AHB %s %h data %h response %0d", write ? "write" : "read", address,
+                                  write ? write_data : read_data, response));
+      end
+    join
   endtask
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
     int response;
-    ahb_claim();
-    ahb_access(0, address, '0, data, response);
-    ahb_busy = 0;
-    if (response != u_ahb.OKAY)
-      fail("ahb", $sformatf("read of %h ended with response %0d", address, response));
+    fork
+      begin
+        ahb_claim();
+        ahb_access(0, address, '0, data, response);
+        ahb_busy = 0;
+        if (response != u_ahb.OKAY)
+          fail("ahb", $sformatf("read of %h ended with response %0d", address, response));
+      end
+    join
   endtask
 
   task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
     int response;
     bit [31:0] unused;
-    ahb_claim();
-    ahb_access(1, address, data, unused, response);
-    ahb_busy = 0;
-    if (response != u_ahb.OKAY)
-      fail("ahb", $sformatf("write of %h to %h ended with response %0d", data, address, response));
+    fork
+      begin
+        ahb_claim();
+        ahb_access(1, address, data, unused, response);
+        ahb_busy = 0;
+        if (response != u_ahb.OKAY)
+          fail("ahb", $sformatf("write of %h to %h ended with response %0d", data, address, response));
+      end
+    join
   endtask
 
   task automatic ctx_write(input int target, input int index, input bit [127:0] word);
     bit [31:0] unused;
     int response;
-    ahb_claim();
-    ahb_access(1, REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)}, unused, response);
-    if (response != u_ahb.OKAY) fail("ahb", "CTX_SELECT write not accepted");
-    for (int part = 0; part < 4; part++) begin
-      if (!ctx_data_known || ctx_data_cache[part] != word[part*32 +: 32]) begin
-        ahb_access(1, REG_CTX_DATA + 16'(part * 4), word[part*32 +: 32], unused, response);
-        if (response != u_ahb.OKAY) fail("ahb", "CTX_DATA write not accepted");
-        ctx_data_cache[part] = word[part*32 +: 32];
+    fork
+      begin
+        ahb_claim();
+        ahb_access(1, REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)}, unused, response);
+        if (response != u_ahb.OKAY) fail("ahb", "CTX_SELECT write not accepted");
+        for (int part = 0; part < 4; part++) begin
+          if (!ctx_data_known || ctx_data_cache[part] != word[part*32 +: 32]) begin
+            ahb_access(1, REG_CTX_DATA + 16'(part * 4), word[part*32 +: 32], unused, response);
+            if (response != u_ahb.OKAY) fail("ahb", "CTX_DATA write not accepted");
+            ctx_data_cache[part] = word[part*32 +: 32];
+          end
+        end
+        ctx_data_known = 1;
+        ahb_access(1, REG_CTX_COMMAND, 32'd2, unused, response);
+        if (response != u_ahb.OKAY)
+          fail("ahb", $sformatf("context write of target %0d index %0d ended with response %0d", target, index,
+                                response));
+        ahb_busy = 0;
       end
-    end
-    ctx_data_known = 1;
-    ahb_access(1, REG_CTX_COMMAND, 32'd2, unused, response);
-    if (response != u_ahb.OKAY)
-      fail("ahb", $sformatf("context write of target %0d index %0d ended with response %0d", target, index,
-                            response));
-    ahb_busy = 0;
+    join
   endtask
 
   task automatic ctx_read(input int target, input int index, output bit [127:0] word);
     bit [31:0] data;
     int response;
-    ahb_claim();
-    ahb_access(1, REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)}, data, response);
-    ahb_access(1, REG_CTX_COMMAND, 32'd1, data, response);
-    if (response != u_ahb.OKAY)
-      fail("ahb", $sformatf("context read of target %0d index %0d ended with response %0d", target, index,
-                            response));
-    for (int part = 0; part < 4; part++) begin
-      ahb_access(0, REG_CTX_DATA + 16'(part * 4), '0, data, response);
-      word[part*32 +: 32] = data;
-      ctx_data_cache[part] = data;
-    end
-    ctx_data_known = 1;
-    ahb_busy = 0;
+    fork
+      begin
+        ahb_claim();
+        ahb_access(1, REG_CTX_SELECT, {13'd0, 3'(target), 6'd0, 10'(index)}, data, response);
+        ahb_access(1, REG_CTX_COMMAND, 32'd1, data, response);
+        if (response != u_ahb.OKAY)
+          fail("ahb", $sformatf("context read of target %0d index %0d ended with response %0d", target, index,
+                                response));
+        for (int part = 0; part < 4; part++) begin
+          ahb_access(0, REG_CTX_DATA + 16'(part * 4), '0, data, response);
+          word[part*32 +: 32] = data;
+          ctx_data_cache[part] = data;
+        end
+        ctx_data_known = 1;
+        ahb_busy = 0;
+      end
+    join
   endtask
 
   // a row that software never wrote reads back arbitrary, and unknown in four-state simulation, so nothing
@@ -880,14 +904,18 @@ module wqs_tb #(
   task automatic setup_queue(input int q, input int sq_log2, input int cq_log2, input int credit,
                              input bit irq_enable, input int count_threshold, input int timer_threshold);
     bit [127:0] word;
-    model.configure_cq(q, cq_log2, irq_enable, count_threshold, timer_threshold);
-    model.configure_moderation(q, count_threshold, timer_threshold);
-    ctx_write(TARGET_CQ, q, model.cq[q].context_word());
-    ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
-    model.configure_sq(q, sq_log2, credit, 0);
-    model.sq[q].enable = 1;
-    word = sq_word(q, sq_log2, credit, 1);
-    ctx_write(TARGET_SQ, q, word);
+    fork
+      begin
+        model.configure_cq(q, cq_log2, irq_enable, count_threshold, timer_threshold);
+        model.configure_moderation(q, count_threshold, timer_threshold);
+        ctx_write(TARGET_CQ, q, model.cq[q].context_word());
+        ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
+        model.configure_sq(q, sq_log2, credit, 0);
+        model.sq[q].enable = 1;
+        word = sq_word(q, sq_log2, credit, 1);
+        ctx_write(TARGET_SQ, q, word);
+      end
+    join
   endtask
 
   // read-modify-write of one bit, while the caller keeps the row's hardware fields still
@@ -3167,28 +3195,29 @@ module wqs_tb #(
     u_irq.seed(seed);
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, clk_period_ns);
 
+    // each run in a branch of its own, as the bus helpers
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
+      "workload": fork run_workload(); join
+      "latency": fork run_latency(); join
       "bist": begin
-        run_bist();
-        run_bist_faults();
+        fork run_bist(); join
+        fork run_bist_faults(); join
       end
-      "bist_faults": run_bist_faults();
-      "resets": run_resets();
-      "errors": run_errors();
-      "pool": run_pool();
-      "backpressure": run_backpressure();
+      "bist_faults": fork run_bist_faults(); join
+      "resets": fork run_resets(); join
+      "errors": fork run_errors(); join
+      "pool": fork run_pool(); join
+      "backpressure": fork run_backpressure(); join
       "config": begin
-        run_config();
-        run_timerload();
+        fork run_config(); join
+        fork run_timerload(); join
       end
-      "ordering": run_ordering();
-      "review": run_review();
-      "drops": run_drops();
-      "lanes": run_lanes();
-      "voids": run_voids();
-      "timerload": run_timerload();
+      "ordering": fork run_ordering(); join
+      "review": fork run_review(); join
+      "drops": fork run_drops(); join
+      "lanes": fork run_lanes(); join
+      "voids": fork run_voids(); join
+      "timerload": fork run_timerload(); join
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
