@@ -388,8 +388,8 @@ clean:
 # placed design and the project's own floorplan and slack checks
 # The function checks and the early sign-off need no later stage, and run beside the flow to be
 # reported last. signoff starts its three testbench builds together only when given 12 cores or
-# more. Each build then spends most of its time compiling the bench's main process on one core.
-# Those compiles set the length of the run, so every other step runs at a lower priority.
+# more. Those builds and the mutant runs set the length of the run, so every other step runs at a
+# lower priority.
 CI_STAGE ?= final
 CI_SIGNOFF_DIR = $(BUILD_DIR)/signoff
 CI_FUNCTION_CORES ?= 15
