@@ -389,6 +389,17 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 15,854
      - `R21 <r21.rst>`__
+   * - V2
+     - R21
+     - core 413.64 x 168.75
+     - hand-off views and model comparison
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `V2 <v2.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
