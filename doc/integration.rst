@@ -1,0 +1,224 @@
+=============================
+Farsund-WQS Integration Notes
+=============================
+
+Farsund-WQS is placed once for each port of the quad-port 64G controller, so
+the controller holds four instances of this block. Each instance sits between
+the PCIe DMA block to its north and the FC protocol engine to its south, with
+the fabric's AHB-Lite bus and the chip's test and BIST control on its west
+edge. The figures below are from the final layout of run R21 unless a run
+is named, and the views named here are built from it by ``make views``.
+
+Outline and pins
+================
+
+The block is a rectangle of 417.96 x 173.07 um (72,336 um2) with its core
+2.16 um inside the die edge. Every signal pin lies on one of three edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Edge
+     - Pins
+     - Layer
+     - Interfaces
+   * - North
+     - 791
+     - M5, ``clk`` on M7
+     - doorbells (``db_``), AXI4 read master (``rm_``), AXI4 write master
+       (``wm_``), interrupt messages (``irq_``), the core clock
+   * - South
+     - 423
+     - M5
+     - entry delivery (``wqe_``), completions (``cpl_``)
+   * - West
+     - 131
+     - M4
+     - AHB-Lite (``ahb_``), ``hclk``, ``hresetn``, ``rst_n``, scan and BIST
+
+The pin order of each edge, with every pin's position, layer and interface,
+is the block's proposal to the owners of the PCIe DMA block and the FC
+protocol engine (``views/wqs_pins_north.txt``, ``views/wqs_pins_south.txt``
+and ``views/wqs_pins_west.txt``). It has not been agreed with them yet. The
+order along the north and south edges follows the regions inside the block
+(fetch control, the lanes, completion, from west to east), so a neighbour
+whose pins follow the same order keeps its wires short.
+
+The outline misses two of the requirements' floorplan targets, and the
+sign-off pending list keeps both open. The requirements ask for a 4:1 outline
+with the two 2048x39 macros lying along the long axis. The kit's SRAM macros
+have their signal pins on M4 under an obstruction over the whole macro, so a
+turned macro has no legal pin access, and every macro stands. The core
+height is then set by the standing 2048x39 macro (166.6 um) with its halos,
+and the 63% utilization rule sets the width, which gives 2.41:1. The chip
+floorplan must therefore provide a slot of 417.96 x 173.07 um for each
+instance instead of a 4:1 slot of the same area (537.9 x 134.5 um), and the
+neighbours' facing pin rows must fit an edge of 417.96 um.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on M8 and M9, where the chip's grid lands on the
+block's straps. The block's own grid runs M1 and M2 rails under the cell
+rows, M5 straps and an M8 and M9 mesh, and M8 and M9 carry nothing else. The LEF abstract
+(``views/wqs.lef``) gives both supply pins with their M8 and M9 shapes, and
+obstructs M1 to M7 over the whole outline.
+
+The static IR drop inside the block, from its M9 pins to the cells and
+macros, was 2.36% on VDD and 2.50% on VSS in sign-off run S4 on the layout of
+R20, at the slow corner with the macro power that the specification
+estimates (4 mW for a 256x128 or 2048x39 macro, 2 mW for a smaller one), so
+these figures are estimates. The requirements allow 3% per rail in all, and
+the drops of the levels add, so the chip's grid must deliver both supplies
+to the block's M9 pins within 0.5% of the supply (about 3.2 mV at 0.63 V). The
+block drew 252.4 mW in the workload run of S4 (215.7 mW of it in the
+macros), so four instances draw about 1.0 W.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 28 28
+
+   * - Clock
+     - Entry
+     - Frequency
+     - Insertion delay to registers, SS
+     - Insertion delay to registers, FF
+   * - ``clk``
+     - north edge, middle, M7
+     - 1.05 GHz
+     - 274.1 to 373.1 ps (99.0 ps spread)
+     - 163.9 to 225.9 ps (61.9 ps spread)
+   * - ``hclk``
+     - west edge, M4
+     - 400 MHz
+     - 312.5 to 367.4 ps (54.9 ps spread)
+     - 176.2 to 208.3 ps (32.1 ps spread)
+
+The insertion delays are those of plain OpenSTA on the R21 views (netlist,
+extraction and the func constraints), over the clock pins of every register,
+latch and macro. The two clocks are asynchronous in the functional and BIST modes. In
+scan shift both run at 100 MHz in phase from one tester source. The
+insertion delay is the block's own clock tree, from the port to the register
+clock pins, and the timing models include it. The tree holds the slew at
+every clock-tree pin under 70 ps at SS in every mode
+(Farsund-WQS Specification, Clock tree).
+
+Port budgets
+============
+
+Every port is registered at the boundary. The block's constraints give each
+port an external delay counted from the mean clock arrival at the block's
+port registers, which the stand-alone constraints (``views/wqs_func.sdc``,
+``views/wqs_shift.sdc`` and ``views/wqs_bist.sdc``) write as values with
+their clock and a reference pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Ports
+     - Clock
+     - External delay
+     - Source
+   * - North (``db_``, ``rm_``, ``wm_``, ``irq_``)
+     - ``clk``
+     - 400 ps
+     - requirements
+   * - South (``wqe_``, ``cpl_``)
+     - ``clk``
+     - 430 ps
+     - requirements
+   * - West, AHB-Lite
+     - ``hclk``
+     - 1.2 ns
+     - requirements
+   * - Scan and BIST
+     - ``clk`` (both clocks in shift)
+     - 400 ps
+     - the block's own, to be agreed with the chip's DFT owner
+
+Resets
+======
+
+``rst_n`` resets the core side and ``hresetn`` the fabric side. Both are
+asynchronous at the pin and synchronized inside, and both edges may come at
+any time. ``rst_n`` must stay low for at least 16 clk cycles (15.2 ns) and
+``hresetn`` for at least 4 hclk cycles (10 ns). After ``rst_n`` rises the
+block runs its initialization sweep for about 2,050 cycles, and every
+core-side ready and valid output stays low until the sweep has ended. The
+nine handshake outputs are also gated with ``rst_n`` itself, so they are low
+in every cycle in which the pin is low, from power-up on.
+
+A fabric reset alone is allowed at any time and does not disturb traffic. A
+core reset alone is allowed only in two cases (Farsund-WQS Specification,
+Reset of one domain alone):
+
+- after software has set ``CONTROL.quiesce`` and read ``STATUS.idle`` as 1,
+  or
+- together with the neighbours' interfaces to the block: the PCIe DMA
+  block's doorbell sender, its AXI4 slave ports on ``rm_`` and ``wm_`` and
+  its interrupt receiver, and the FC protocol engine's ``wqe_`` and ``cpl_``
+  interfaces. They must enter reset no later than ``rst_n`` falls and may
+  leave it at any time after ``rst_n`` rises, and the FC engine drops every
+  exchange of this block that it holds.
+
+Timing models
+=============
+
+The block is timed at the chip level through its Liberty models, each written
+from the final layout and its extraction in a session of its own corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Model
+     - Mode
+     - Corner
+     - Use
+   * - ``views/wqs_func_ss.lib``
+     - func, bist
+     - SS
+     - setup and hold at the slow corner
+   * - ``views/wqs_func_tt.lib``
+     - func, bist
+     - TT
+     - typical timing and power estimates
+   * - ``views/wqs_func_ff.lib``
+     - func, bist
+     - FF
+     - hold at the fast corner
+   * - ``views/wqs_shift_ss.lib``
+     - shift
+     - SS
+     - scan shift
+   * - ``views/wqs_shift_ff.lib``
+     - shift
+     - FF
+     - scan shift hold
+
+The func models also serve BIST mode, which differs only in the collar
+select. The SRAM macros have a typical timing view only, so their share of
+every arc is an estimate at every corner. Run V2 compared the functional
+models at SS and FF, in a wrapper, with the block's own timing on the final
+layout. Output delays agree within 0.5 ps. The setup requirement of the seven
+scan inputs whose chains begin on hclk cells (``scan_in[8]`` and
+``scan_in[10]`` to ``scan_in[15]``) is about 315 ps too optimistic at SS and
+180 ps at FF, because their first flops fall under the clock-crossing bound
+in func mode, which the model leaves out. The hold requirement of six
+data inputs (``ahb_hwdata[6]`` to ``ahb_hwdata[9]``, ``cpl_data[51]`` and
+``cpl_data[66]``) is 5.1 to 7.4 ps too optimistic. Every other input arc
+agrees within 5 ps.
+
+GDS, netlist and parasitics
+===========================
+
+``make views`` also leaves, in ``build/views``, the merged GDS that sign-off
+reads (``wqs.gds``), the final netlist (``wqs.v``) and the parasitics at SS,
+TT and FF (``wqs_ss.spef``, ``wqs_tt.spef`` and ``wqs_ff.spef``, one
+extraction, since the kit has one set of rules). They are built from the
+same database as the committed views and are not kept in the repository.
