@@ -152,9 +152,16 @@ runs are named as in *Runs*.
        owed and applied in the arbiter's own write, and the rare AHB access to
        function state takes a side-stream slot while charges and returns wait
        in short buffers.
-     - not yet covered by the testbench, which keeps ``LANES`` = 4. A
-       workload at ``LANES`` = 6 outside the signed-off configuration is
-       still to be run.
+     - The lanes run at ``LANES`` = 6 (``make bench-lanes``, four-state
+       simulator) reads and rewrites quotas over AHB during its busiest
+       window, and every AHB access completes and every outstanding count
+       matches the model after the drain. The sustained rate at six lanes is
+       402 entries per 1,000 cycles, against the arbiter's limit of 500
+       that the requirements expect six lanes to reach, and four lanes give
+       395. The arbiter grants in about 87% of its two-cycle frames and
+       about 9% of its grants are void under that traffic, so at six lanes
+       the arbiter sets the rate. The miss stands open in the sign-off
+       pending list (bench_lanes6_lanes).
    * - C1
      - high
      - A queue without credit is fetched because another queue of the
@@ -209,7 +216,11 @@ runs are named as in *Runs*.
      - In run R1 detailed routing stops with DRT-0073 on all 1,552 pins
        of the ten lying macros. In run P2 pin access finds an access point
        for every one of the 3,818 macro pins, and the floorplan and
-       placement checks pass. Run R11 routes with no DRC marker.
+       placement checks pass. Run R11 routes with no DRC marker. The
+       floorplan check measures the aspect ratio (2.41:1 against 4:1) and
+       the orientation of both 2048x39 macros on every layout and fails
+       both, and the two misses stand open in the sign-off pending list
+       (floorplan_outline, floorplan_lying_macros).
    * - L2
      - high
      - Two lanes' entry buffers stacked in one column make a macro column
