@@ -400,6 +400,17 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `V2 <v2.rst>`__
+   * - F22
+     - RTL of R21
+     - \-
+     - function checks, proofs and lane sizes alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `F22 <f22.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
