@@ -280,14 +280,15 @@ runs are named as in *Runs*.
        CQ's enable bit instead fails the resets run, because head doorbells
        rung after a core reset must return credit to rows that the sweep has
        disabled.
-     - A four-state run that rings never-written queues with both kinds
-       after power-up, before and during traffic, makes ``db_ready``
-       unknown on the RTL before the fix (seeds 1 to 3). With the fix it
-       finds no control output unknown, nor does the same run after BIST,
-       which leaves known contents and passed before the fix too. That run
-       is not yet part of the testbench. All eleven testbench runs pass with
-       the fix, with the same 388 and 347 entries per 1,000 cycles as
-       before.
+     - The four-state check (``make signoff-own``) rings tail and head
+       doorbells to eight never-written queues after power-up, in traffic
+       and after BIST. On the RTL before the fix it fails with ``db_ready``
+       unknown at cycle 2,134. With the fix no control output is unknown,
+       no transfer belongs to another queue and ``ERROR`` and the drop
+       counters stay 0. The review run now rings never-written SQ rows
+       instead of writing them first. The testbench runs pass with the fix,
+       with 386 and 348 entries per 1,000 cycles (388 and 347 before, the
+       change from M1).
    * - M1
      - medium
      - Each timer visit added the length of the previous sweep pass, and the
