@@ -411,6 +411,28 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `F22 <f22.rst>`__
+   * - S5
+     - R21 rebuilt from commit eba3cc2
+     - core 413.64 x 168.75
+     - release run, whole sign-off, SIGNOFF FAIL on mutants
+     - func and bist +29.7 at SS, +162.1 at TT
+     - 0
+     - +12.3 (SS +29.0)
+     - \-
+     - deck: pass
+     - 15,854
+     - `S5 <s5.rst>`__
+   * - S5R
+     - R21
+     - core 413.64 x 168.75
+     - release bars, stopped before a verdict
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `S5 <s5.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
