@@ -58,11 +58,12 @@ constrained, exceptions, rebuilt (13 of 13 views) and goals (die area
      - 29.3 s
      - 48.0 s
 
-Survivor 110 was killed by the voids run when that run was written, on the
-RTL before the moderation-timer change (F22), and survives here. The voids
-run can only queue three voids where the arbiter's timing allows, which its
-author noted as a risk, and the cause on this RTL was not traced in the
-session. Survivor 5 is new in this draw and has no test yet. Survivors 13,
+Survivor 110 survives although the voids run was written for it (F22). On
+the final RTL an inversion of the entry-2 insert condition made by hand
+fails the voids run (41 errors), while the sign-off's mutant bench with
+``+signoff_mutant=110`` passes it (BENCH PASS at cycle 55,935). The drawn
+mutant therefore inverts another copy of the unrolled condition than
+entry 2, and the voids run was aimed at the wrong entry. Survivor 5 is new in this draw and has no test yet. Survivors 13,
 21, 95 and 104 are proved equivalent in the specification's modes only
 (F22), and 25 and 27 are not killed by the BIST fault phase. The miss stands
 in the pending list as ``wqs:mutants:all``.
