@@ -2987,12 +2987,16 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
-  // void queue: a function in deep debt voids at the check every few rounds, while read errors and
+  // void queue: two functions in deep debt void at the check every few rounds, while read errors and
   // function-state reads hold side stream A and grants to a queue with one credit come back void,
-  // so that three voids wait in the arbiter's queue at once
+  // so that up to four voids of three functions wait in the arbiter's queue at once, and the queue
+  // shifts while it is full (its entries then stand for different functions, so an entry lost or
+  // repeated in the shift leaves a function's outstanding count wrong)
   localparam int VOID_ERROR_FUNCTION = 50;
   localparam int VOID_CREDIT_FUNCTION = 51;
   localparam int VOID_DEBT_FUNCTION = 55;
+  localparam int VOID_DEBT2_FUNCTION = 56;
+  localparam int VOID_READ_FUNCTION = 60;
 
   task automatic void_window(input int offset, input int latency, input int error_entries);
     bit [127:0] word;
@@ -3014,7 +3018,7 @@ module wqs_tb #(
     end
     produce(e_queue, error_entries);
     produce(f_queue, 4);
-    repeat (4) ctx_read(TARGET_FUNCTION_A, 60, word);
+    repeat (4) ctx_read(TARGET_FUNCTION_A, VOID_READ_FUNCTION, word);
 
     wait_until_delivered(f_queue, delivered + 4, 4000, "one-credit queue beside the void queue");
     wait_queue_drained(f_queue, 4000, "one-credit queue beside the void queue");
@@ -3058,6 +3062,8 @@ module wqs_tb #(
     power_on();
     start_traffic();
 
+    // the function whose state A the windows read is written first, so that the reads return known data
+    setup_function(VOID_READ_FUNCTION, 4, 4);
     setup_function(VOID_ERROR_FUNCTION, 4, 4);
     setup_queue(VOID_ERROR_FUNCTION * 8, 6, 4, 15, 1, 1, 0);
     activate(VOID_ERROR_FUNCTION * 8, 0, 4, 8, 64, 64);
@@ -3073,6 +3079,10 @@ module wqs_tb #(
     setup_queue(debt_queue, 5, 5, 31, 1, 1, 0);
     activate(debt_queue, 0, 8, 16, 1 << 20, 1 << 20);
     produce(debt_queue, 8);
+    setup_function(VOID_DEBT2_FUNCTION, 4, 0);
+    setup_queue(VOID_DEBT2_FUNCTION * 8, 5, 5, 31, 1, 1, 0);
+    activate(VOID_DEBT2_FUNCTION * 8, 0, 8, 16, 1 << 20, 1 << 20);
+    produce(VOID_DEBT2_FUNCTION * 8, 8);
     wait_until_delivered(debt_queue, 1, 3000, "entry that puts its function in debt");
     repeat (300) @(negedge clk);
     if (deliveries_by_queue[debt_queue] > 4)
@@ -3086,11 +3096,17 @@ module wqs_tb #(
     // a write of B resets the deficit to one quantum of 2^15 units, which repays the debt
     ctx_write(TARGET_FUNCTION_B, VOID_DEBT_FUNCTION, 128'(15));
     model.fs[VOID_DEBT_FUNCTION].weight_log2 = 15;
+    ctx_write(TARGET_FUNCTION_B, VOID_DEBT2_FUNCTION, 128'(15));
+    model.fs[VOID_DEBT2_FUNCTION].weight_log2 = 15;
     read_latency_min = 20;
     read_latency_max = 60;
     wait_until_delivered(debt_queue, 8, 5000, "function whose debt was repaid");
+    wait_until_delivered(VOID_DEBT2_FUNCTION * 8, 8, 5000, "second function whose debt was repaid");
     stop_producing();
     drain(20000, "voids");
+    // with nothing in flight, every void of the two functions in debt has returned its count too
+    check_function_outstanding(VOID_DEBT_FUNCTION, "voids, after the drain");
+    check_function_outstanding(VOID_DEBT2_FUNCTION, "voids, after the drain");
     check_error_registers();
   endtask
 
