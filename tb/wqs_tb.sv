@@ -2608,6 +2608,8 @@ module wqs_tb #(
     int weights[3];
     int lengths[3];
     int functions[3];
+    bit [15:0] written_round[3];
+    longint written_units[3];
     real expected_share;
     real measured_share;
     int quantum_sum;
@@ -2677,6 +2679,8 @@ module wqs_tb #(
     quantum_sum = 0;
     foreach (functions[i]) begin
       setup_function(functions[i], 64, weights[i]);
+      read_function_round(functions[i], weights[i], written_round[i]);
+      written_units[i] = model.fs[functions[i]].units_delivered;
       setup_queue(functions[i] * 8, 6, 6, 63, 1, 4, 0);
       activate(functions[i] * 8, 1 << 30, 8, 48, lengths[i], lengths[i]);
       quantum_sum += 1 << weights[i];
@@ -2700,7 +2704,45 @@ module wqs_tb #(
     end
     stop_producing();
     drain(20000, "ordering");
+    foreach (functions[i])
+      check_function_rounds(functions[i], weights[i], written_round[i],
+                            model.fs[functions[i]].units_delivered - written_units[i], "bandwidth shares");
     check_error_registers();
+  endtask
+
+  // the last round that a write of function state B has just set; the deficit must be the new quantum
+  task automatic read_function_round(input int f, input int weight_log2, output bit [15:0] last_round);
+    bit [127:0] word;
+    ctx_read(TARGET_FUNCTION_B, f, word);
+    last_round = word[43:28];
+    if ($signed(word[27:4]) != 24'sd1 <<< weight_log2)
+      fail("ahb", $sformatf("function %0d: deficit %0d after a write of state B, the quantum is %0d", f,
+                            $signed(word[27:4]), 1 << weight_log2));
+  endtask
+
+  // Each charge replenishes one quantum for every round since the last round stored in B, caps the
+  // result at one quantum, subtracts the charge and stores the current round (Specification, Deficit
+  // and quota). From a write of B (deficit one quantum, last round R0) to the last charge (last round
+  // R1, deficit D), the units charged can therefore not exceed one quantum for each of the R1 - R0
+  // rounds plus the quantum of the write less D: a last round stored late, or an extra round of
+  // replenishment, breaks it. Read with nothing in flight.
+  task automatic check_function_rounds(input int f, input int weight_log2, input bit [15:0] written_round,
+                                       input longint units, input string phase);
+    bit [127:0] word;
+    bit [15:0] rounds;
+    longint quantum;
+    longint deficit;
+    longint allowed;
+    ctx_read(TARGET_FUNCTION_B, f, word);
+    rounds = word[43:28] - written_round;
+    quantum = longint'(1) << weight_log2;
+    deficit = longint'($signed(word[27:4]));
+    allowed = quantum * longint'(rounds) + quantum - deficit;
+    note($sformatf("%s: function %0d charged %0d units in %0d rounds since its state B write, deficit %0d, at most %0d allowed",
+                   phase, f, units, rounds, deficit, allowed));
+    if (units > allowed)
+      fail("wqe", $sformatf("%s: function %0d was charged %0d units in %0d rounds at a quantum of %0d and ended at a deficit of %0d, more than the %0d the rounds allow",
+                            phase, f, units, rounds, quantum, deficit, allowed));
   endtask
 
   // completions dropped for disabled completion queues on every lane, beside posted ones, until the drop counter saturates
