@@ -7,6 +7,7 @@
 # The controller runs over COLLAR_DEPTH rows (default 16) rather than the completion
 # group's 2,048, because the proof engine takes 86 s at 64 rows and had not
 # finished after 30 minutes at 2,048. The depth sets only the controller's last address.
+# collar_induction.sh proves the same miter at 2,048 rows by induction.
 
 set -u
 
