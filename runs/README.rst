@@ -433,6 +433,28 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `S5 <s5.rst>`__
+   * - S6
+     - R21 rebuilt from commit ebf534b
+     - core 413.64 x 168.75
+     - release run, whole sign-off, SIGNOFF PASS
+     - func and bist +29.7 at SS, +162.1 at TT
+     - 0
+     - +12.3 (SS +29.0)
+     - \-
+     - deck: pass
+     - 15,854
+     - `S6 <s6.rst>`__
+   * - S6R
+     - R21 as rebuilt by S6
+     - core 413.64 x 168.75
+     - release bars, SIGNOFF PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `S6 <s6.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
