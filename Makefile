@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -223,6 +223,26 @@ bench-lanes:
 	  done; \
 	done; \
 	exit $$failed
+
+# the arbiter's frames in the lanes run's window, counted by outcome: a first run finds the window from
+# the bench's own note, and a second counts the frames in it
+FRAMES_LANES ?= 2 4 6
+
+bench-frames:
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	for lanes in $(FRAMES_LANES); do \
+	  dir=$(BUILD_DIR)/frames$$lanes; mkdir -p $$dir; \
+	  { $(DESIGN_FIELD) bench files; ls $$($(DESIGN_FIELD) design files) $(MACRO_MODELS) tests/frames/*.sv; } \
+	    | sed 's|^|$(CURDIR)/|' > $$dir/files.f; \
+	  $(call simulate,$$dir/files.f,frame_monitor_lanes$$lanes,$(BENCH_LANES_SEED)) +test=lanes +period_ns=$$period \
+	    > $$dir/find.log 2>&1 || true; \
+	  end=$$(sed -n 's/^cycle \([0-9]*\): [0-9]* lanes: .* entries delivered in 6000 cycles.*/\1/p' $$dir/find.log); \
+	  [ -n "$$end" ] || { echo "bench-frames: no window in $$dir/find.log"; exit 1; }; \
+	  $(call simulate,$$dir/files.f,frame_monitor_lanes$$lanes,$(BENCH_LANES_SEED)) +test=lanes +period_ns=$$period \
+	    +frames_from=$$((end - 6000)) > $$dir/count.log 2>&1 || true; \
+	  grep -q '^FRAMES frames ' $$dir/count.log || { echo "bench-frames: no frame count in $$dir/count.log"; exit 1; }; \
+	  grep -h 'lanes: .* entries delivered\|^FRAMES' $$dir/count.log; \
+	done
 
 # protocol models
 model:
