@@ -19,6 +19,12 @@ module frame_monitor_tb #(
 
   // outcome counters, by name
   longint count[string];
+  int xid_peak;
+  bit round_by_wrap;
+  longint completions_at_start;
+  longint completions_at_end;
+  longint deliveries_at_start;
+  longint deliveries_at_end;
 
   function automatic void add(input string name);
     if (count.exists(name)) count[name]++;
@@ -157,6 +163,23 @@ module frame_monitor_tb #(
         end
       end
 
+      // entries delivered and completions taken in the window, in the reference model's count
+      if (bench.cycle == from_cycle) begin
+        completions_at_start = bench.model.completions;
+        deliveries_at_start = bench.model.deliveries;
+      end
+      if (bench.cycle == from_cycle + window_cycles) begin
+        completions_at_end = bench.model.completions;
+        deliveries_at_end = bench.model.deliveries;
+      end
+
+      // round advances, by cause
+      if (in_window && bench.dut.u_fetch.u_arbiter.advance) begin
+        if (round_by_wrap) add("round advances at a wrap of the pick");
+        else add("round advances with no function eligible");
+      end
+      round_by_wrap = bench.dut.u_fetch.u_arbiter.do_grant && bench.dut.u_fetch.u_arbiter.wrapped;
+
       // the frame itself
       if (in_window && bench.dut.u_fetch.u_arbiter.grant_cycle && !bench.dut.u_fetch.u_arbiter.init_busy) begin
         add("frames");
@@ -165,16 +188,111 @@ module frame_monitor_tb #(
         end else if (!bench.dut.u_fetch.u_arbiter.enabled) begin
           add("no grant: run clear or quiesce set");
         end else if (bench.dut.u_fetch.u_arbiter.eligible_any) begin
-          add({"no grant: four grants in flight, ", token_hold()});
+          add({"no grant: the grants in flight at their limit, ", token_hold()});
         end else begin
           add({"no grant: ", no_eligible_reason()});
         end
         add({"traffic: ", traffic_view()});
       end
 
+      // cycles in which an entry waits for the read address register, by what holds it
+      if (in_window && (bench.dut.u_fetch.u_issue.entry_any || bench.dut.u_fetch.u_issue.fresh_valid) && !bench.dut.u_fetch.u_issue.load) begin
+        if (bench.dut.u_fetch.u_issue.rm_arvalid) add("cycles an entry waits: read address register full");
+        else if (bench.dut.u_fetch.u_issue.taken_age[0]) add("cycles an entry waits: a load in the cycle before");
+        else if (!bench.dut.u_fetch.u_issue.lane_found) add("cycles an entry waits: no lane slot");
+        else if (!bench.dut.u_fetch.u_issue.id_candidate_valid) add("cycles an entry waits: no read ID");
+        else add("cycles an entry waits: other");
+      end
+
+      // a slot allocation waiting at its completion context bank
+      if (in_window && bench.dut.u_exchange.u_cq_ctx.alloc_waiting && !bench.dut.u_exchange.u_cq_ctx.alloc_go)
+        add({"cycles a slot allocation waits at its bank: ", cq_hold(bench.dut.u_exchange.u_cq_ctx.alloc_q[9:8])});
+
+      // delivery link and the side streams of the function-state memories
+      if (in_window) begin
+        if (bench.wqe_valid && bench.wqe_ready) add("cycles with a delivery beat");
+        else if (!bench.dut.u_exchange.u_dlv.head_valid) add("cycles without a delivery beat: delivery order empty");
+        else add({"cycles without a delivery beat: the head lane not ready, ", head_lane_state()});
+        if (bench.dut.u_fetch.u_arbiter.charge_held != 0) add("cycles with a charge held in the arbiter");
+        if (bench.dut.u_fetch.u_arbiter.ret_held) add("cycles with a return held in the arbiter");
+        if (bench.dut.ret_valid && !bench.dut.ret_ready) add("cycles with a return refused by the arbiter");
+        if (bench.cpl_valid && !bench.cpl_ready) add("cycles with a completion refused at the port");
+        if (bench.cpl_valid && bench.cpl_ready) add("cycles with a completion taken at the port");
+        if (!bench.dut.u_exchange.u_route.result_occupied[0]) add("completion slot allocation: no looked-up completion");
+        else if (!bench.dut.u_exchange.u_route.result_found_head) add("completion slot allocation: a drop");
+        else if (bench.dut.u_exchange.u_route.alloc_go) add("completion slot allocation: taken");
+        else if (bench.dut.u_exchange.u_route.ret_occupied[1]) add("completion slot allocation: held, return buffer full");
+        else if (bench.dut.u_exchange.u_route.slot_claims >= $bits(bench.dut.u_exchange.u_route.pending_occupied)) add(bench.dut.u_exchange.u_route.slot_occupied[0] ? "completion slot allocation: held, allocations in flight, the oldest waiting to be staged" : "completion slot allocation: held, allocations in flight in the completion context");
+        else if (!(|(bench.dut.u_exchange.u_route.stage_space & bench.dut.u_exchange.u_route.lane_match))) add("completion slot allocation: held, no staging space in the lane");
+        else if (!bench.dut.u_exchange.u_route.data_lane_free) add("completion slot allocation: held, the lane's staging port busy");
+        else add("completion slot allocation: held, completion context not ready");
+        for (int l = 0; l < LANES; l++) if (lane_waits_charge(l)) add("lane cycles waiting to hand over a charge");
+        if (bench.dut.u_exchange.u_xid.allocated > xid_peak) xid_peak = bench.dut.u_exchange.u_xid.allocated;
+        if (bench.dut.u_exchange.u_xid.prefetch_occupied[0] == 0 && bench.dut.u_exchange.u_xid.prefetch_occupied[bench.dut.u_exchange.u_xid.PREFETCH] == 0)
+          add("cycles with both exchange-ID prefetch queues empty");
+      end
+
       capture_merge();
     end
   end
+
+  // what keeps a completion context bank from taking the waiting allocation
+  wire cq_stale [4];
+  wire cq_writing [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_cq_view
+    assign cq_stale[b] = bench.dut.u_exchange.u_cq_ctx.g_bank[b].u_bank.stale;
+    assign cq_writing[b] = bench.dut.u_exchange.u_cq_ctx.g_bank[b].u_bank.port_writing;
+  end
+
+  function automatic string cq_hold(input bit [1:0] bank);
+    if (bench.dut.u_exchange.u_cq_ctx.cfg_request && bench.dut.u_exchange.u_cq_ctx.cfg_bank == bank) return "a software access first";
+    if (bench.dut.u_exchange.u_cq_ctx.lookup_request && bench.dut.u_exchange.u_cq_ctx.lookup_bank == bank) return "an interrupt vector lookup first";
+    if (bench.dut.u_exchange.u_cq_ctx.head_request && bench.dut.u_exchange.u_cq_ctx.head_entry[25:24] == bank) return "a head doorbell first";
+    if (cq_stale[bank]) return "the same row in merge";
+    if (cq_writing[bank]) return "the bank writing back";
+    return "other";
+  endfunction
+
+  // each lane's state, taken by constant index
+  wire [2:0] lane_state [LANES];
+  wire lane_complete [LANES];
+  wire lane_xid [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_view
+    assign lane_state[l] = bench.dut.u_exchange.g_lane[l].u_lane.state;
+    assign lane_complete[l] = bench.dut.u_exchange.g_lane[l].u_lane.head_complete;
+    assign lane_xid[l] = bench.dut.u_exchange.g_lane[l].u_lane.xid_held;
+  end
+
+  function automatic string head_lane_state();
+    int lane;
+    bit [2:0] state;
+    bit complete;
+    bit xid;
+    lane = bench.dut.u_exchange.u_dlv.head_lane;
+    state = 0;
+    complete = 0;
+    xid = 0;
+    state = lane_state[lane];
+    complete = lane_complete[lane];
+    xid = lane_xid[lane];
+    case (state)
+      3'd0: return complete ? "lane idle" : "entry's beats not arrived";
+      3'd1, 3'd3: return "lane reading its buffer";
+      3'd2: return "lane waiting to hand over its charge";
+      3'd4, 3'd5: return xid ? "lane offering" : "lane waiting for an exchange ID";
+      default: return "lane in read error";
+    endcase
+  endfunction
+
+  function automatic bit lane_waits_charge(input int lane);
+    bit [LANES-1:0] valid;
+    bit [LANES-1:0] ready;
+    valid = bench.dut.charge_valid;
+    ready = bench.dut.charge_ready;
+    return valid[lane] && !ready[lane];
+  endfunction
 
   task automatic capture_merge();
     if (bench.dut.u_fetch.u_sq_ctx.g_bank[0].u_bank.merge_issue) begin
@@ -255,6 +373,9 @@ module frame_monitor_tb #(
 
   final begin
     $display("FRAMES window from cycle %0d for %0d cycles at %0d lanes", from_cycle, window_cycles, LANES);
+    $display("FRAMES %-90s %0d", "exchange IDs allocated, peak in the window", xid_peak);
+    $display("FRAMES %-90s %0d", "entries delivered in the window", deliveries_at_end - deliveries_at_start);
+    $display("FRAMES %-90s %0d", "completions taken in the window", completions_at_end - completions_at_start);
     foreach (count[name]) $display("FRAMES %-90s %0d", name, count[name]);
   end
 
