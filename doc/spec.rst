@@ -771,10 +771,15 @@ arbiter's own write when the function next wins, and a void of a function
 that already owes a return goes back through the side stream of A instead.
 No return is lost, however many voids a function has in flight. A void
 clears the at-quota flop at once, unless the quota itself caused it, which
-would otherwise repeat the void for good. At most four grants are in flight
+would otherwise repeat the void for good. At most six grants are in flight
 between the pick and the AR handshake, so a stalled read address channel
-stops the arbiter after four grants, and a void keeps its grant's place
-among the four until its return has left the queue.
+stops the arbiter after six grants, and a void keeps its grant's place
+among the six until its return has left the queue. A grant that nothing
+delays holds its place for eight cycles, from the pick through the update,
+the check, the head read, the address and the AR handshake to the release,
+which is four frames. Six places therefore leave two frames for a head read
+held at its bank by a write-back or an entry that waits for the AR register,
+so that such a delay no longer costs the arbiter a frame.
 
 The queue inside a function is picked from the function's eight bits of
 pending AND room, starting after the queue picked last. A queue without
@@ -906,7 +911,13 @@ function's outstanding count. The CQ slot (tail and phase) is allocated once,
 here, through the ``cq_ctx`` port controller that also serves head doorbells
 and AHB, so two lanes never take one slot and the slots of one CQ follow the
 order of acceptance on ``cpl_``. The entry then goes to the staging of the
-lane that delivered it, with its address and phase in the row.
+lane that delivered it, with its address and phase in the row. Up to eight
+allocations are in flight, counted from the request to the completion
+context until the entry's address row is written to the staging. A bank of
+the completion context needs a read and a write for each request, and a
+request waits behind a head doorbell or a write-back in its bank, so with
+four in flight the completion path took about one completion every 2.6
+cycles, less than the one every two that six lanes deliver.
 
 Each ``cpl_post`` writes with AWID equal to its lane number and may have
 several writes in flight. It sends the moderation request only after the
