@@ -1,5 +1,6 @@
 module arbiter #(
-  parameter LANES = 4
+  parameter LANES = 4,
+  parameter GRANTS = 6
 ) (
   input clk,
   input rst,
@@ -167,7 +168,7 @@ module arbiter #(
   assign pick = first_index({eligible, upper});
   assign winner = pick[6:0];
   assign wrapped = pick[7];
-  assign do_grant = grant_cycle & enabled & eligible_any & (tokens != 3'd4);
+  assign do_grant = grant_cycle & enabled & eligible_any & ({29'd0, tokens} != GRANTS);
 
   // the round advances at a wrap of the pick, or when every candidate waits for credit; not while
   // a wait is still on its way to its flop, nor in the cycle after an advance, whose decrement is
@@ -463,7 +464,7 @@ module arbiter #(
 
   // voids queue up and enter the owed vector one a cycle; a void whose function already owes a
   // return stays at the head until the return stream takes it, and keeps its token till then
-  reg [7:0] void_entry [0:3];
+  reg [7:0] void_entry [0:GRANTS-1];
   reg [2:0] void_count;
   reg vs_valid;
   reg vs_clear;
@@ -505,12 +506,12 @@ module arbiter #(
   end
 
   always @(posedge clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
+    for (i = 0; i < GRANTS; i = i + 1) begin
       if (dv_valid & ({29'd0, void_count} == i + {31'd0, void_pop})) begin
         void_entry[i] <= {dv_release, dv_function};
       end else if (iv_valid & ({29'd0, void_count} == i + {31'd0, void_pop} - {31'd0, dv_valid})) begin
         void_entry[i] <= {1'b1, iv_function};
-      end else if (void_pop & (i != 3)) begin
+      end else if (void_pop & (i != GRANTS - 1)) begin
         void_entry[i] <= void_entry[i + 1];
       end
     end

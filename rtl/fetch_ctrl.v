@@ -79,6 +79,8 @@ module fetch_ctrl #(
   output [8:0] bist_error
 );
 
+  localparam integer GRANTS = 6;
+
   // memory BIST overwrites every macro, so it resets the control state as well
   wire unit_reset;
 
@@ -204,7 +206,8 @@ module fetch_ctrl #(
   wire arbiter_idle;
 
   arbiter #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .GRANTS(GRANTS)
   ) u_arbiter (
     .clk(clk),
     .rst(unit_reset),
@@ -255,7 +258,8 @@ module fetch_ctrl #(
   wire issue_idle;
 
   issue #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .GRANTS(GRANTS)
   ) u_issue (
     .clk(clk),
     .rst(unit_reset),

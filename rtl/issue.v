@@ -1,5 +1,6 @@
 module issue #(
-  parameter LANES = 4
+  parameter LANES = 4,
+  parameter GRANTS = 6
 ) (
   input clk,
   input rst,
@@ -57,7 +58,7 @@ module issue #(
   integer i;
 
   // head read requests, one per grant in flight, the oldest in entry 0
-  reg [9:0] request_entry [0:3];
+  reg [9:0] request_entry [0:GRANTS-1];
   reg [2:0] request_count;
   wire request_pop;
 
@@ -74,10 +75,10 @@ module issue #(
   end
 
   always @(posedge clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
+    for (i = 0; i < GRANTS; i = i + 1) begin
       if (grant_valid & ({29'd0, request_count} == i + {31'd0, request_pop})) begin
         request_entry[i] <= grant_queue;
-      end else if (request_pop & (i != 3)) begin
+      end else if (request_pop & (i != GRANTS - 1)) begin
         request_entry[i] <= request_entry[i + 1];
       end
     end
@@ -92,9 +93,9 @@ module issue #(
   assign fresh_valid = fetch_valid & fetch_ok;
   assign fresh_address = fetch_base + {42'd0, fetch_head};
 
-  // entries waiting for the read address channel, a lane slot or a read ID. All four grants in
-  // flight can come back from the head read while no lane slot or read ID is free, hence four places.
-  reg [67:0] entry_data [0:3];
+  // entries waiting for the read address channel, a lane slot or a read ID. Every grant in flight
+  // can come back from the head read while no lane slot or read ID is free, hence GRANTS places.
+  reg [67:0] entry_data [0:GRANTS-1];
   reg [2:0] entry_count;
   wire entry_any;
   wire source_valid;
@@ -203,10 +204,10 @@ module issue #(
 
   // the oldest entry is in entry 0
   always @(posedge clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
+    for (i = 0; i < GRANTS; i = i + 1) begin
       if (entry_push & ({29'd0, entry_count} == i + {31'd0, entry_pop})) begin
         entry_data[i] <= {fresh_address, fetch_queue};
-      end else if (entry_pop & (i != 3)) begin
+      end else if (entry_pop & (i != GRANTS - 1)) begin
         entry_data[i] <= entry_data[i + 1];
       end
     end
