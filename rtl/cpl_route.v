@@ -186,10 +186,10 @@ module cpl_route #(
   wire [9:0] result_q;
   wire [2:0] result_lane_head;
   wire [1:0] ret_occupied;
-  wire [3:0] pending_occupied;
+  wire [7:0] pending_occupied;
   wire [16:0] pending_head;
-  wire [3:0] slot_occupied;
-  wire [3:0] slot_claims;
+  wire [7:0] slot_occupied;
+  reg [4:0] slot_claims;
   wire data_lane_free;
   wire drop_go;
   wire alloc_go;
@@ -200,12 +200,17 @@ module cpl_route #(
   assign result_q = result_head[12:3];
   assign result_lane_head = result_head[2:0];
 
-  assign slot_claims = {3'd0, pending_occupied[0]} + {3'd0, pending_occupied[1]} + {3'd0, pending_occupied[2]} + {3'd0, pending_occupied[3]}
-                     + {3'd0, slot_occupied[0]} + {3'd0, slot_occupied[1]} + {3'd0, slot_occupied[2]} + {3'd0, slot_occupied[3]};
+  integer c;
+  always @* begin
+    slot_claims = 5'd0;
+    for (c = 0; c < 8; c = c + 1) begin
+      slot_claims = slot_claims + {4'd0, pending_occupied[c]} + {4'd0, slot_occupied[c]};
+    end
+  end
   assign data_lane_free = ~(data_second_valid & (data_second_lane == result_lane_head))
                         & ~(meta_second_valid & (meta_second_lane == result_lane_head))
                         & ~(meta_go & (meta_lane == result_lane_head));
-  assign alloc_valid = result_occupied[0] & result_found_head & (slot_claims < 4'd4) & ~ret_occupied[1]
+  assign alloc_valid = result_occupied[0] & result_found_head & (slot_claims < 5'd8) & ~ret_occupied[1]
                      & (|(stage_space & lane_match)) & data_lane_free;
   assign alloc_queue = result_q;
   assign alloc_go = alloc_valid & alloc_ready;
@@ -233,7 +238,7 @@ module cpl_route #(
 
   message_fifo #(
     .WIDTH(17),
-    .DEPTH(4)
+    .DEPTH(8)
   ) u_pending (
     .clk(clk),
     .clear(clear),
@@ -274,9 +279,10 @@ module cpl_route #(
   wire [3:0] slot_entry;
   wire slot_pop;
 
-  message_fifo #(
+  ring_fifo #(
     .WIDTH(91),
-    .DEPTH(4)
+    .DEPTH(8),
+    .INDEX(3)
   ) u_slots (
     .clk(clk),
     .clear(clear),
