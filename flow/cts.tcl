@@ -161,7 +161,9 @@ puts "clock tree: $index macro clock buffers, [expr {$index - $direct}] of them 
 # A load farther than clock_branch_max from the driver of its tree net gets a buffer halfway
 # there. The placement estimate put the worst such net at 55 ps at the slow corner, and the
 # extraction at 97 ps. A net with one load keeps its wire, since the tree builder sized its
-# driver for that load: a buffer on the clk root net put 20 ps on every register.
+# driver for that load: a buffer on the clk root net put 20 ps on every register. A macro feed
+# is the exception, because its buffer was sized here for a tap nearby, and a feed of 150 um
+# came out at 72 ps at the macro clock buffer.
 set far {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -176,7 +178,7 @@ foreach net [$block getNets] {
             incr loads
         }
     }
-    if {$driver eq "" || $loads < 2} {
+    if {$driver eq "" || ($loads < 2 && ![string match macro_feed_* [$net getName]])} {
         continue
     }
     lassign [centre_of $driver] driver_x driver_y
