@@ -80,7 +80,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     set width [expr {ceil($needed / $width_step - 1e-6) * $width_step}]
     verdict [expr {abs([microns [$core dx]] - $width) <= $width_step + 0.01}] \
         [format "core width %.2f um, %.2f um from the cells and halos at %.0f %% (one %.2f um step allowed)" \
-            [microns [$core dx]] $width $target_utilization $width_step]
+            [microns [$core dx]] $width $target_utilization $width_step] floorplan_core_width
 } elseif {$::env(CHECK_STAGE) eq "place"} {
     verdict [expr {$utilization <= $placed_utilization_max}] \
         [format "utilization %.1f %% after placement (at most %.1f)" $utilization $placed_utilization_max]
