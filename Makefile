@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -94,7 +94,7 @@ synth: $(NETLIST)
 PNR_STAGES := floorplan place cts route eco final
 # A stage hashes its own script and every shared one, but not the other stages' scripts nor the
 # picture script.
-FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
+FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl flow/frame_paths.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
 flow_inputs = $(filter-out $(patsubst %,flow/%.tcl,$(filter-out $(1),$(PNR_STAGES))),$(FLOW_SCRIPTS)) $(SDC_FILES) tools/tools.mk
 previous_floorplan :=
 previous_place := floorplan
@@ -362,6 +362,14 @@ $(PORT_TIMING_REPORT): $(COMPARE_CORNERS:%=$(VIEWS_WORK)/flat_func_%.txt) \
 	  --model $(COMPARE_CORNERS:%=$(VIEWS_WORK)/model_func_%.txt) --out $@
 
 views-compare: $(PORT_TIMING_REPORT)
+
+# the worst setup path into each stage of the arbiter's frame on the final layout, func mode at SS
+FRAME_PATHS_REPORT := $(REPORT_DIR)/final/frame_paths.txt
+
+frame-paths: $(PNR_DIR)/final.odb
+	@mkdir -p $(REPORT_DIR)/final $(LOG_DIR)
+	REPORT_DIR=$(REPORT_DIR)/final $(call pnr_script,flow/frame_paths.tcl,$(LOG_DIR)/frame_paths.log) > /dev/null
+	@grep -E '^(pick|update|check) ' $(FRAME_PATHS_REPORT)
 
 # the small views that integration takes, copied into the repository
 views-commit: views
