@@ -155,13 +155,16 @@ runs are named as in *Runs*.
      - The lanes run at ``LANES`` = 6 (``make bench-lanes``, four-state
        simulator) reads and rewrites quotas over AHB during its busiest
        window, and every AHB access completes and every outstanding count
-       matches the model after the drain. The sustained rate at six lanes is
-       402 entries per 1,000 cycles, against the arbiter's limit of 500
-       that the requirements expect six lanes to reach, and four lanes give
-       395. The arbiter grants in about 87% of its two-cycle frames and
-       about 9% of its grants are void under that traffic, so at six lanes
-       the arbiter sets the rate. The miss stands open in the sign-off
-       pending list (bench_lanes6_lanes).
+       matches the model after the drain. The frame monitor (``make
+       bench-frames``, runs F23) counts every frame of that window. In
+       release 1.0 8.4% of the frames were void grants and 11.3% were lost
+       with four grants in flight, for 2,412 entries in 6,000 cycles. With
+       six grants and eight slot allocations in flight every frame grants,
+       and six lanes give 2,632 entries (438 per 1,000 cycles), four lanes
+       2,571 and two lanes 1,524. The voids (12.6%) and a completion path
+       of about 0.42 completions a cycle still hold six lanes below the
+       arbiter's limit of 500 that the requirements expect, so the miss
+       stays open in the sign-off pending list (bench_lanes6_lanes).
    * - C1
      - high
      - A queue without credit is fetched because another queue of the

@@ -684,6 +684,16 @@ cycles. Tail doorbells that each cover several entries remove the case. At
 six lanes a single CQ that takes every completion, with a head doorbell for
 each, also fills its bank.
 
+The completion path does not reach one completion every two cycles. Its slot
+allocations reach the completion context one at a time, each waits in its
+bank behind a write-back or a head doorbell, a lane's staging takes one row
+a cycle, and the returns to function state A take one side-stream slot a
+frame. With eight allocations in flight it takes about 0.42 completions a
+cycle when the traffic is spread, so the fetch rate at six lanes is held to
+that figure once the 4,096 exchange IDs are all open. The pick's void
+grants, about one frame in eight at six lanes, hold it below the arbiter's
+limit as well.
+
 
 Pipelines
 =========

@@ -455,6 +455,39 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `S6 <s6.rst>`__
+   * - F23
+     - release 1.0 and designs A to K, four-state simulator
+     - \-
+     - frame counts of the lanes run at 2, 4 and 6 lanes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `F23 <f23.rst>`__
+   * - R22a
+     - commit 9715c6d's RTL, 87,365 cells
+     - core 413.64 x 168.75
+     - final, after the ECO; sign-off timing only
+     - func +13.3, bist +13.1 (sign-off +15.0)
+     - 0
+     - +10.3 (sign-off +9.8)
+     - 0
+     - 0
+     - 16,094
+     - `R22 <r22.rst>`__
+   * - R22
+     - commit 9715c6d, 87,365 cells
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +36.0, bist +36.0
+     - 0
+     - +12.4 (shift at SS +32.7)
+     - 0
+     - 0
+     - 16,090
+     - `R22 <r22.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
