@@ -13,7 +13,11 @@ tracks (L2). The first full pass added a pin-access finding at the
 function-state macros (L3) and two findings of the sign-off run (V1, V2).
 After RTL freeze a four-state run that rang queues never written since
 power-up added V3, and the moderation timer was found to have no bound under
-a changing load (M1).
+a changing load (M1). For release 1.1 a design that counts a queue's credit
+against the grants in flight, with six grants and eight completion-queue slot
+allocations in flight, was reviewed in the same way before its RTL
+(X1 to X4). That design was not kept, because of X2, and release 1.1 takes
+only its two windows (runs F23).
 Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
@@ -314,3 +318,47 @@ runs are named as in *Runs*.
        is not a bound when the two-entry timer queue is full (many CQs
        expiring together, or ``irq_ready`` stalls), since a due word then
        waits for its next visit, and no run reaches that case.
+   * - X1
+     - low
+     - With a ready and a more bit per queue, a grant voided by its check
+       gives its credit back a cycle late. If the row merged in the check's
+       cycle with its enable clear or its error set, the return sets ready
+       again on a queue that has no credit left to give, and the next grant
+       to it is void.
+     - Not needed in release 1.1, which keeps one pending AND room bit per
+       queue. A design that brings the bits back must drop the return when
+       an update of the queue in the check's cycle carried level 0.
+     - No project run covers it, since the bits are not in the RTL. Design J
+       of runs F23 had them.
+   * - X2
+     - medium
+     - The two bits per queue, 1,024 more flops with their steering, do not
+       fit the outline frozen at RTL freeze: the flops alone take the
+       floorplan's utilization from 62.9% to 64.3%, and the core width that
+       63% gives moves by 2.8 um, past the one step the floorplan check
+       allows.
+     - The bits were left out. Design J measured 1,943 um2 more cells and
+       72.4% at the floorplan. Release 1.1 keeps the two windows, which add
+       363.6 um2 and give 64.5%. The core width item stands in the pending
+       list (floorplan_core_width).
+     - R22: floorplan check, 64.5% at the floorplan and 68.5% after
+       placement; runs F23, design J.
+   * - X3
+     - medium
+     - The pipeline model keeps one pending and one room bit and has no
+       table of grants in flight, so it does not check the two-bit design.
+     - Not needed in release 1.1, whose pick is the one the models check.
+       The message model bounds the grants in flight at two, the smallest
+       size at which they collide, so the change from four to six does not
+       touch its rules.
+     - The models' files are unchanged, and they were not run again for
+       release 1.1.
+   * - X4
+     - low
+     - ``arbiter`` and ``issue`` defaulted to eight grants in flight and
+       ``pending`` to six, so an instance without the parameter, such as the
+       collar proof's slice of the arbiter, would size its window apart.
+     - Both default to six, the value that ``fetch_ctrl`` passes.
+     - Lint of the RTL. The collar proof's slice instantiates ``arbiter``
+       without the parameter and so takes six; that proof was not run again
+       for release 1.1.
