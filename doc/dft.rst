@@ -6,7 +6,7 @@ Farsund-WQS has full scan through 16 chains and memory BIST on all of its
 SRAM macros through four controllers, one for each floorplan region. This
 document is written for the chip's DFT owner. The chain order itself is a
 generated view (``views/wqs_scan_chains.txt``, built by ``make views`` from
-the final layout), and the figures below come from run R21.
+the final layout), and the figures below come from run R22 of release 1.1.
 
 Test ports
 ==========
@@ -69,7 +69,7 @@ holds hclk flops takes them first and passes to its clk flops through a
 lockup latch (``DLL``) clocked by hclk, which is open in the low phase of
 hclk. No chain ends on the first flop of a synchronizer.
 
-.. list-table:: Chains in run R21
+.. list-table:: Chains in run R22
    :header-rows: 1
    :widths: 30 70
 
@@ -78,14 +78,14 @@ hclk. No chain ends on the first flop of a synchronizer.
    * - Chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``
    * - Scan cells
-     - 20,904, every flop of the block
+     - 21,522, every flop of the block
    * - Length
-     - 1,306 or 1,307 cells
+     - 1,345 or 1,346 cells
    * - Chains with hclk cells
-     - 8 and 10 to 15, each starting with 5 to 85 hclk cells and one
+     - 7, 9 and 13 to 15, each starting with 2 to 158 hclk cells and one
        lockup latch before its clk cells
    * - Lockup latches
-     - 7 (``scan_lockup_N`` on chain N)
+     - 5 (``scan_lockup_N`` on chain N)
 
 The scan flop has only an inverted output, so each chain inverts the shifted
 data once per cell and once per inverting buffer. The listing gives each
@@ -189,7 +189,7 @@ the functional timing closes with it. Each controller sits in a 10 x 10 um
 region at the middle of its group's pin channels. No collar may lie more than
 150 um, measured Manhattan, from its controller.
 
-.. list-table:: Farthest collar of each group on the final layout of run R21
+.. list-table:: Farthest collar of each group on the final layout of run R22
    :header-rows: 1
    :widths: 40 30 30
 
@@ -197,16 +197,16 @@ region at the middle of its group's pin channels. No collar may lie more than
      - Distance
      - Limit
    * - 0, fetch control
-     - 123.5 um
+     - 126.0 um
      - 150 um
    * - 1, lanes 0 and 1
-     - 86.9 um
+     - 86.6 um
      - 150 um
    * - 2, lanes 2 and 3
-     - 86.4 um
+     - 83.3 um
      - 150 um
    * - 3, completion
-     - 92.2 um
+     - 92.0 um
      - 150 um
 
 Verification

@@ -6,8 +6,10 @@ Farsund-WQS is placed once for each port of the quad-port 64G controller, so
 the controller holds four instances of this block. Each instance sits between
 the PCIe DMA block to its north and the FC protocol engine to its south, with
 the fabric's AHB-Lite bus and the chip's test and BIST control on its west
-edge. The figures below are from the final layout of run R21 unless a run
-is named, and the views named here are built from it by ``make views``.
+edge. The views named here are built by ``make views`` from the final layout
+of run R22, which the release run of release 1.1 rebuilt. The figures below
+are from R22 unless a run is named. The insertion delays under Clocks were
+measured on R21, the layout of release 1.0, and were not measured again.
 
 Outline and pins
 ================
@@ -100,7 +102,7 @@ Clocks
 
 The insertion delays are those of plain OpenSTA on the R21 views (netlist,
 extraction and the func constraints), over the clock pins of every register,
-latch and macro. The two clocks are asynchronous in the functional and BIST modes. In
+latch and macro, and R22 was not measured in this way. The two clocks are asynchronous in the functional and BIST modes. In
 scan shift both run at 100 MHz in phase from one tester source. The
 insertion delay is the block's own clock tree, from the port to the register
 clock pins, and the timing models include it. The tree holds the slew at
@@ -203,16 +205,17 @@ from the final layout and its extraction in a session of its own corner.
 
 The func models also serve BIST mode, which differs only in the collar
 select. The SRAM macros have a typical timing view only, so their share of
-every arc is an estimate at every corner. Run V2 compared the functional
-models at SS and FF, in a wrapper, with the block's own timing on the final
-layout. Output delays agree within 0.5 ps. The setup requirement of the seven
-scan inputs whose chains begin on hclk cells (``scan_in[8]`` and
-``scan_in[10]`` to ``scan_in[15]``) is about 315 ps too optimistic at SS and
-180 ps at FF, because their first flops fall under the clock-crossing bound
-in func mode, which the model leaves out. The hold requirement of six
-data inputs (``ahb_hwdata[6]`` to ``ahb_hwdata[9]``, ``cpl_data[51]`` and
-``cpl_data[66]``) is 5.1 to 7.4 ps too optimistic. Every other input arc
-agrees within 5 ps.
+every arc is an estimate at every corner. ``make views-compare`` times the
+functional models at SS and FF, in a wrapper, against the block's own timing
+on the final layout. On R22 the output delays agree within 0.5 ps. The setup
+requirement of the five scan inputs whose chains begin on hclk cells
+(``scan_in[7]``, ``scan_in[9]`` and ``scan_in[13]`` to ``scan_in[15]``) is
+about 307 ps too optimistic at SS and 170 ps at FF, because their first flops
+fall under the clock-crossing bound in func mode, which the model leaves out.
+The hold requirement of ``wm_bid[2]`` is 5.5 ps too optimistic at SS. Every
+other input arc agrees within 5 ps. On R21 (run V2) the same comparison gave
+315 and 180 ps for seven scan inputs and 5.1 to 7.4 ps of hold on six data
+inputs.
 
 GDS, netlist and parasitics
 ===========================

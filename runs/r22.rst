@@ -115,3 +115,23 @@ in flight, which enters only the pick's enable.
        the rounds-to-wait register ``dw_wait``, the worst path between
        registers of the block (the worst of all, +36.0 ps, is the input
        ``irq_ready`` against its 400 ps budget)
+
+Hand-off views
+==============
+
+``make views`` on R22 built the thirteen small views, and
+``make views-commit`` copied them into ``views/``. The LEF abstract and the
+pin orders are unchanged from release 1.0, and the timing models, the
+stand-alone constraints and the scan chain listing follow the new layout.
+``make views-compare`` compared the functional models with the layout::
+
+   corner  arc class                 ports  timed  min diff  max diff  mean diff  listed  one side  worst port
+   ss      input setup requirement     526    524    -307.5       1.4       -3.3      90         0  scan_in[9] (-307.5)
+   ss      input hold requirement      526    519      -5.5      -0.1       -0.7      21         0  wm_bid[2] (-5.5)
+   ss      output delay, latest        812    775      -0.5       0.5       -0.0       0         0  wm_awaddr[12] (-0.5)
+   ff      input setup requirement     526    524    -169.9       2.7       -1.8      33         0  scan_in[15] (-169.9)
+   ff      input hold requirement      526    519      -4.7      -0.1       -0.4      21         0  wm_bid[2] (-4.7)
+
+The five scan inputs whose chains begin on hclk cells are about 307 ps too
+optimistic in setup at SS, as seven were on R21, and ``wm_bid[2]`` is 5.5 ps
+too optimistic in hold. These stay open with the other findings of V2.
