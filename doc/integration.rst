@@ -68,13 +68,13 @@ rows, M5 straps and an M8 and M9 mesh, and M8 and M9 carry nothing else. The LEF
 obstructs M1 to M7 over the whole outline.
 
 The static IR drop inside the block, from its M9 pins to the cells and
-macros, was 2.36% on VDD and 2.51% on VSS in the release run S6, at the
+macros, was 2.36% on VDD and 2.51% on VSS in the release run S7, at the
 slow corner with the macro power that the specification
 estimates (4 mW for a 256x128 or 2048x39 macro, 2 mW for a smaller one), so
 these figures are estimates. The requirements allow 3% per rail in all, and
 the drops of the levels add, so the chip's grid must deliver both supplies
 to the block's M9 pins within 0.5% of the supply (about 3.2 mV at 0.63 V). The
-block drew 251.1 mW in the workload run of S6 at TT (215.5 mW of it in the
+block drew 252.3 mW in the workload run of S7 at TT (215.6 mW of it in the
 macros), so four instances draw about 1.0 W.
 
 Clocks

@@ -488,6 +488,17 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 16,090
      - `R22 <r22.rst>`__
+   * - S7
+     - R22 rebuilt from commit abbb182
+     - core 413.64 x 168.75
+     - release run, whole sign-off, SIGNOFF PASS
+     - func and bist +36.2 at SS, +171.4 at TT
+     - 0
+     - +11.9 (SS +32.9)
+     - \-
+     - deck: pass
+     - 16,090
+     - `S7 <s7.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
