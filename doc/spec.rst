@@ -789,7 +789,15 @@ delays holds its place for eight cycles, from the pick through the update,
 the check, the head read, the address and the AR handshake to the release,
 which is four frames. Six places therefore leave two frames for a head read
 held at its bank by a write-back or an entry that waits for the AR register,
-so that such a delay no longer costs the arbiter a frame.
+so that such a delay no longer costs the arbiter a frame. Nothing else
+changes at the limits. A function at quota or waiting for rounds is skipped
+as before, and a grant to it that is already in flight is voided at its
+check and keeps its place until its return has left the void queue.
+Software disable and a read error void the grants in flight to the queue at
+their head read in the same way. Quiesce stops the picks and lets the
+grants in flight finish. The core reset and memory BIST clear the count
+with the rest of the control state, and scan shift leaves it arbitrary
+until the reset that ends the test.
 
 The queue inside a function is picked from the function's eight bits of
 pending AND room, starting after the queue picked last. A queue without
@@ -927,7 +935,12 @@ context until the entry's address row is written to the staging. A bank of
 the completion context needs a read and a write for each request, and a
 request waits behind a head doorbell or a write-back in its bank, so with
 four in flight the completion path took about one completion every 2.6
-cycles, less than the one every two that six lanes deliver.
+cycles, less than the one every two that six lanes deliver. The eight
+change nothing at the limits: a completion whose ID is not allocated is
+still dropped before it claims a place, the places are counted before each
+request so that neither queue of results can overflow, and the core reset
+and the initialization sweep that follows BIST clear them with the rest of
+``cpl_route``.
 
 Each ``cpl_post`` writes with AWID equal to its lane number and may have
 several writes in flight. It sends the moderation request only after the

@@ -109,6 +109,11 @@ eight cycles when nothing delays it, which is exactly four frames, so every
 head read that a write-back holds for a cycle (501 grants) and every entry
 that waits for the AR register costs a frame.
 
+A held head read waited behind the write-back of the bank's previous
+access, after a credit return, a tail doorbell or a head read. No head read
+waited for a software access or a read error in the windows, and none for a
+read in flight on its row, since the bank's cache forwards the row.
+
 The traffic is not a cause. In every frame at every size the reference
 model has a queue with an unfetched entry and credit whose function is
 under quota, and no frame is lost for want of an eligible function.
