@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// Counts every frame of the arbiter by outcome in one window of the bench's run. The window is
-// given by +frames_from and +frames_cycles, in the bench's own cycle count, so that a second run
-// can take the lanes run's window from the first. Read-only: nothing here drives the design.
+// The window comes from +frames_from and +frames_cycles in the bench's own cycle count, because
+// only the note of a first run tells where the lanes run's window starts. Nothing here drives the
+// design.
 module frame_monitor_tb #(
   parameter int LANES = 4
 );
