@@ -499,6 +499,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 16,090
      - `S7 <s7.rst>`__
+   * - S7R
+     - R22 as rebuilt by S7
+     - core 413.64 x 168.75
+     - release bars, SIGNOFF PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `S7 <s7.rst>`__
    * - S2
      - commit 4cb65cc
      - \-

@@ -1,6 +1,6 @@
-=====================================
-S7: the release run of release 1.1
-=====================================
+================================================
+S7 and S7R: the release run and bars of 1.1
+================================================
 
 S7 is one run of ``make signoff SIGNOFF_FLAGS="--record -j 10" PNR_THREADS=8``
 on a fresh clone of commit abbb182 with an empty build folder and an empty
@@ -90,3 +90,20 @@ are numbered 96 and 105 in this draw (95 and 104 in S5 and S6), both in
 ``rtl/sq_ctx_bank.v`` line 279, which did not change. The proof of survivor
 27 reads the arbiter's RTL, which did change, and was run again on it (see
 the README's Closed and open).
+
+Release bars
+============
+
+S7R is ``signoff run signoff/wqs.toml --release -j 14`` on a fresh clone of
+commit 0b0c552, which adds S7's recorded figures to abbb182, with S7's build
+folder and an empty HOME, from 20:39:00 to 22:01:15 UTC (4,935 s, exit 0).
+The locked files were beside the clone, so the lock check compared them::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  routing      6 of 6 items passed, 4924 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wqs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of S7 passed again on the same layout, with the lock check and
+the record check (23 of 23 figures within 2% of ``runs/signoff.csv``).
+
