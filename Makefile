@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -94,7 +94,7 @@ synth: $(NETLIST)
 PNR_STAGES := floorplan place cts route eco final
 # A stage hashes its own script and every shared one, but not the other stages' scripts nor the
 # picture script.
-FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl flow/frame_paths.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
+FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl flow/frame_paths.tcl flow/collar_paths.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
 flow_inputs = $(filter-out $(patsubst %,flow/%.tcl,$(filter-out $(1),$(PNR_STAGES))),$(FLOW_SCRIPTS)) $(SDC_FILES) tools/tools.mk
 previous_floorplan :=
 previous_place := floorplan
@@ -370,6 +370,29 @@ frame-paths: $(PNR_DIR)/final.odb
 	@mkdir -p $(REPORT_DIR)/final $(LOG_DIR)
 	REPORT_DIR=$(REPORT_DIR)/final $(call pnr_script,flow/frame_paths.tcl,$(LOG_DIR)/frame_paths.log) > /dev/null
 	@grep -E '^(pick|update|check) ' $(FRAME_PATHS_REPORT)
+
+# setup at SS and hold at FF into every macro's inputs, through its collar's mux, func mode
+collar-paths: $(PNR_DIR)/final.odb
+	@mkdir -p $(REPORT_DIR)/final $(LOG_DIR)
+	COLLAR_CORNER=ss COLLAR_LIBS="$(LIB_SLOW)" REPORT_DIR=$(REPORT_DIR)/final \
+	  $(call pnr_script,flow/collar_paths.tcl,$(LOG_DIR)/collar_paths_ss.log) > /dev/null
+	COLLAR_CORNER=ff COLLAR_LIBS="$(LIB_FAST)" REPORT_DIR=$(REPORT_DIR)/final \
+	  $(call pnr_script,flow/collar_paths.tcl,$(LOG_DIR)/collar_paths_ff.log) > /dev/null
+	@cat $(REPORT_DIR)/final/collar_paths_ss.txt $(REPORT_DIR)/final/collar_paths_ff.txt
+
+# the collar check must fail on a copy of the final layout with one collar mux out of reach
+FAULT_DIR = $(BUILD_DIR)/fault
+
+collars-fault: $(PNR_DIR)/final.def
+	@mkdir -p $(FAULT_DIR)
+	env CHECK_DEF=$< FAULT_DEF=$(FAULT_DIR)/collar.def REPORT_DIR=$(FAULT_DIR) PNR_DIR=$(PNR_DIR) \
+	  openroad -exit -no_splash scripts/collar_fault.tcl > $(FAULT_DIR)/collar_fault.log 2>&1 \
+	  || { tail -20 $(FAULT_DIR)/collar_fault.log; exit 1; }
+	@grep '^moved' $(FAULT_DIR)/collar_fault.log
+	@if env CHECK_DEF=$(FAULT_DIR)/collar.def REPORT_DIR=$(FAULT_DIR) PNR_DIR=$(PNR_DIR) \
+	  openroad -exit -no_splash scripts/check_collars.tcl > $(FAULT_DIR)/check_collars.log 2>&1; then \
+	  echo "collars-fault: the collar check passed the moved cell"; exit 1; fi
+	@grep '^FAIL' $(FAULT_DIR)/check_collars.txt || { echo "collars-fault: the check stopped without a verdict"; exit 1; }
 
 # the small views that integration takes, copied into the repository
 views-commit: views

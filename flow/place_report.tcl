@@ -38,9 +38,9 @@ foreach {group controller group_roles lanes} $bist_groups {
     if {[llength $macros] == 0} {
         continue
     }
-    set worst [collar_distance $controller $macros]
-    puts $report [format "bist %-10s farthest collar %.1f um from its controller (limit %.0f)" \
-        $group $worst $bist_max_distance]
+    lassign [collar_distance $controller $macros] distance cell macro
+    puts $report [format "bist %-10s farthest collar cell %.1f um from its controller (limit %.0f), %s of %s" \
+        $group $distance $bist_max_distance $cell $macro]
 }
 close $report
 puts [exec cat $report_dir/place.txt]

@@ -357,6 +357,109 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The cells of each macro's BIST collar, by macro: the wrapper's own registers, the logic in
+# front of their data inputs (the read compare and the fail flag), and the driver of every
+# macro input with the buffers between. The cone search stops at buffers, registers, ties,
+# macros and ports, so that broadcast repeaters and the controller's own cells are left out.
+proc collar_cells {macros} {
+    global macro_clock_pins
+    set prefixes [dict create]
+    foreach macro $macros {
+        dict set prefixes "[file rootname [plain_name $macro]]." $macro
+    }
+    set registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} {
+            continue
+        }
+        set name [plain_name $inst]
+        set dot [string length $name]
+        while {[set dot [string last . $name [expr {$dot - 1}]]] > 0} {
+            set prefix [string range $name 0 $dot]
+            if {[dict exists $prefixes $prefix]} {
+                dict lappend registers [dict get $prefixes $prefix] $inst
+                break
+            }
+        }
+    }
+
+    set collars [dict create]
+    foreach macro $macros {
+        set cells [dict create]
+        set front {}
+        if {[dict exists $registers $macro]} {
+            foreach inst [dict get $registers $macro] {
+                dict set cells $inst register
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+                        lappend front [$iterm getNet]
+                    }
+                }
+            }
+        }
+        for {set depth 0} {$depth < 24 && [llength $front] > 0} {incr depth} {
+            set next {}
+            foreach net $front {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[dict exists $cells $inst] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"
+                        || [is_buffer $inst] || [string match TIE* [$master getName]]} {
+                        continue
+                    }
+                    dict set cells $inst compare
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"
+                || [[$iterm getMTerm] getName] in $macro_clock_pins} {
+                continue
+            }
+            # buffers count only behind a driving cell, not on a port's or a tie's net
+            set net [$iterm getNet]
+            set buffers {}
+            for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+                set driver ""
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        set driver [$pin getInst]
+                    }
+                }
+                if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} {
+                    break
+                }
+                if {![is_buffer $driver]} {
+                    if {![dict exists $cells $driver]} {
+                        dict set cells $driver mux
+                    }
+                    foreach buffer $buffers {
+                        dict set cells $buffer buffer
+                    }
+                    break
+                }
+                lappend buffers $driver
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+        dict set collars $macro $cells
+    }
+    return $collars
+}
+
 # the macros of one BIST group
 proc group_macros {roles group_roles lanes} {
     set macros {}
@@ -370,45 +473,107 @@ proc group_macros {roles group_roles lanes} {
     return $macros
 }
 
-# Manhattan distance in microns from a controller's cells to the farthest collar, a collar
-# being the cells of a macro's wrapper; the middle of each group of cells is taken
-proc collar_distance {controller macros} {
-    set prefixes [list "$controller."]
-    foreach inst $macros {
-        lappend prefixes "[file rootname [plain_name $inst]]."
+# The part of the pin channel that holds a macro's collar, in microns: the outer strip of its
+# half channel. Where the half channel must stay free, the strip beyond it, or where another
+# macro stands there, a box at the channel's mouth by the end of the pins nearest the core's
+# middle row.
+proc collar_strip {inst} {
+    global channel collar_strip_width hard_channel_masters halo_closed
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    set edge [pin_edge $inst]
+    set half [expr {$channel / 2}]
+    if {[[$inst getMaster] getName] ni $hard_channel_masters} {
+        set near [expr {$half - $collar_strip_width}]
+        set far $half
+    } else {
+        set near $half
+        set far [expr {$half + $collar_strip_width}]
     }
-    set sums [dict create]
+    switch $edge {
+        west  { set strip [list [expr {$x0 - $far}] $y0 [expr {$x0 - $near}] $y1] }
+        east  { set strip [list [expr {$x1 + $near}] $y0 [expr {$x1 + $far}] $y1] }
+        south { set strip [list $x0 [expr {$y0 - $far}] $x1 [expr {$y0 - $near}]] }
+        north { set strip [list $x0 [expr {$y1 + $near}] $x1 [expr {$y1 + $far}]] }
+    }
+    if {[[$inst getMaster] getName] ni $hard_channel_masters || ![overlaps_macro $strip $inst]} {
+        return $strip
+    }
+
+    set depth [expr {$halo_closed + 2 * $collar_strip_width}]
+    set core [[ord::get_db_block] getCoreArea]
+    set middle [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+    switch $edge {
+        west  { set span [list [expr {$x0 - $half}] $x0] }
+        east  { set span [list $x1 [expr {$x1 + $half}]] }
+        default { error "no collar room for [plain_name $inst] on its $edge edge" }
+    }
+    lassign $span a b
+    set below [list $a [expr {$y0 - $depth}] $b [expr {$y0 - $halo_closed}]]
+    set above [list $a [expr {$y1 + $halo_closed}] $b [expr {$y1 + $depth}]]
+    set order [expr {abs($y0 - $middle) < abs($y1 - $middle) ? [list $below $above] : [list $above $below]}]
+    foreach candidate $order {
+        if {![overlaps_macro $candidate $inst]} {
+            return $candidate
+        }
+    }
+    error "no collar room for [plain_name $inst]"
+}
+
+# whether a box in microns meets another macro with its halo
+proc overlaps_macro {box self} {
+    lassign $box x0 y0 x1 y1
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {$inst eq $self || ![[$inst getMaster] isBlock]} {
             continue
         }
-        set name [plain_name $inst]
-        foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                lassign [centre_of $inst] x y
-                if {![dict exists $sums $prefix]} {
-                    dict set sums $prefix {0 0 0}
-                }
-                lassign [dict get $sums $prefix] sum_x sum_y count
-                dict set sums $prefix [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
-                break
+        lassign [halo_box $inst] a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the middle of a controller's cells in dbu, or {} without cells
+proc controller_centre {controller} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$controller." [plain_name $inst]] == 0} {
+            lassign [centre_of $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# the farthest collar cell of a group from the middle of its controller, Manhattan:
+# {microns cell macro kind}, or {} without controller cells
+proc collar_distance {controller macros} {
+    set centre [controller_centre $controller]
+    if {$centre eq ""} {
+        return {}
+    }
+    lassign $centre centre_x centre_y
+    set worst [list 0.0 - - -]
+    dict for {macro cells} [collar_cells $macros] {
+        dict for {inst kind} $cells {
+            lassign [centre_of $inst] x y
+            set distance [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+            if {$distance > [lindex $worst 0]} {
+                set worst [list $distance [plain_name $inst] [plain_name $macro] $kind]
             }
         }
-    }
-    if {![dict exists $sums "$controller."]} {
-        return -1
-    }
-    lassign [dict get $sums "$controller."] sum_x sum_y count
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    set worst 0.0
-    foreach prefix [lrange $prefixes 1 end] {
-        if {![dict exists $sums $prefix]} {
-            continue
-        }
-        lassign [dict get $sums $prefix] sum_x sum_y count
-        set distance [microns [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]]
-        set worst [expr {max($worst, $distance)}]
     }
     return $worst
 }

@@ -25,41 +25,8 @@ proc note {what} {
     puts "info $what"
 }
 
-# bist collars: the wrapper's own cells and the drivers of the macro's inputs
+# every collar cell against the middle of its controller, Manhattan
 set roles [find_macro_roles]
-set prefixes [dict create]
-foreach {group controller group_roles lane_list} $bist_groups {
-    dict set prefixes "$controller." {}
-    foreach inst [group_macros $roles $group_roles $lane_list] {
-        dict set prefixes "[file rootname [plain_name $inst]]." {}
-    }
-}
-set members [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TIE* [$master getName]]} {
-        continue
-    }
-    set name [plain_name $inst]
-    set dot [string length $name]
-    while {[set dot [string last . $name [expr {$dot - 1}]]] > 0} {
-        set prefix [string range $name 0 $dot]
-        if {[dict exists $prefixes $prefix]} {
-            dict lappend members $prefix $inst
-            break
-        }
-    }
-}
-
-proc box_distance {x y box} {
-    lassign $box x0 y0 x1 y1
-    expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
-}
-
-# A collar counts as beside its macro while every one of its cells lies within this
-# distance of the macro's pins. Beyond it, the placer has spread the wrapper's gates
-# towards their other loads, and the macro's pin edge stands for the collar.
-set collar_reach 20.0
 set tested 0
 foreach {group controller group_roles lane_list} $bist_groups {
     set macros [group_macros $roles $group_roles $lane_list]
@@ -67,76 +34,46 @@ foreach {group controller group_roles lane_list} $bist_groups {
         continue
     }
     incr tested [llength $macros]
-    if {![dict exists $members "$controller."]} {
+    set centre [controller_centre $controller]
+    if {$centre eq ""} {
         verdict 0 "bist $group: no cells of $controller"
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    set cells [dict get $members "$controller."]
-    foreach inst $cells {
-        lassign [centre_of $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set centre_x [expr {$sum_x / [llength $cells]}]
-    set centre_y [expr {$sum_y / [llength $cells]}]
-    note [format "bist %s: controller %s, %d cells centred at (%.1f, %.1f) um" $group $controller \
-        [llength $cells] [microns $centre_x] [microns $centre_y]]
+    lassign $centre centre_x centre_y
+    note [format "bist %s: controller %s centred at (%.1f, %.1f) um" $group $controller \
+        [microns $centre_x] [microns $centre_y]]
 
-    set worst 0.0
-    set worst_macro ""
-    foreach macro $macros {
-        set pins {}
-        set collar [dict create]
-        foreach iterm [$macro getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set box [$iterm getBBox]
-            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $macro_clock_pins} {
-                continue
-            }
-            lassign [driver_through_buffers [$iterm getNet]] kind driver
-            if {$kind eq "pin" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                dict set collar [$driver getInst] 1
-            }
-        }
-        set prefix "[file rootname [plain_name $macro]]."
-        if {[dict exists $members $prefix]} {
-            foreach inst [dict get $members $prefix] {
-                dict set collar $inst 1
-            }
-        }
-        set pin_box [list \
-            [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]] [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]] \
-            [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]] [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]]
-        set spread 0
-        set farthest 0
-        foreach inst [dict keys $collar] {
+    set worst {0.0 - - -}
+    set over 0
+    set empty 0
+    dict for {macro cells} [collar_cells $macros] {
+        set kinds [dict create register 0 compare 0 mux 0 buffer 0]
+        set farthest {0.0 - -}
+        dict for {inst kind} $cells {
+            dict incr kinds $kind
             lassign [centre_of $inst] x y
-            set spread [expr {max($spread, [box_distance $x $y $pin_box])}]
-            set farthest [expr {max($farthest, abs($x - $centre_x) + abs($y - $centre_y))}]
+            set distance [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+            if {$distance > $bist_max_distance} {
+                incr over
+            }
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance [plain_name $inst] $kind]
+            }
         }
-        lassign $pin_box x0 y0 x1 y1
-        if {[dict size $collar] > 0 && [microns $spread] <= $collar_reach} {
-            set distance [microns $farthest]
-            set basis "from its farthest cell"
-        } else {
-            set distance [microns [expr {abs(($x0 + $x1) / 2 - $centre_x) + abs(($y0 + $y1) / 2 - $centre_y)}]]
-            set basis "from the middle of the macro's pin edge"
+        if {[dict get $kinds register] == 0 || [dict get $kinds mux] == 0} {
+            incr empty
         }
-        note [format "bist %s: %s collar of %d cells spread %.1f um from the pins, %.1f um %s" $group \
-            [plain_name $macro] [dict size $collar] [microns $spread] $distance $basis]
-        if {$distance > $worst} {
-            set worst $distance
-            set worst_macro [plain_name $macro]
+        note [format "bist %s: %s collar of %d cells (%s), farthest %.1f um: %s (%s)" $group \
+            [plain_name $macro] [dict size $cells] \
+            [join [lmap {kind count} $kinds {string cat $count " " $kind}] ", "] {*}$farthest]
+        if {[lindex $farthest 0] > [lindex $worst 0]} {
+            set worst [list [lindex $farthest 0] [lindex $farthest 1] [plain_name $macro] [lindex $farthest 2]]
         }
     }
-    verdict [expr {$worst <= $bist_max_distance}] \
-        [format "bist %s: farthest collar %.1f um from its controller (%s, at most %.0f)" $group $worst \
-            $worst_macro $bist_max_distance]
+    verdict [expr {$empty == 0}] "bist $group: every collar has its registers and a macro input driver ($empty without)"
+    verdict [expr {$over == 0 && [lindex $worst 0] <= $bist_max_distance}] \
+        [format "bist %s: farthest collar cell %.1f um from its controller, at most %.0f (%s, %s of %s; %d cells over)" \
+            $group [lindex $worst 0] $bist_max_distance [lindex $worst 1] [lindex $worst 3] [lindex $worst 2] $over]
 }
 
 set macros 0

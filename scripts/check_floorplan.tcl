@@ -354,9 +354,15 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
         if {[llength $macros] == 0} {
             continue
         }
-        set distance [collar_distance $controller $macros]
-        verdict [expr {$distance >= 0 && $distance <= $bist_max_distance}] \
-            [format "bist %s: farthest collar %.1f um from its controller (at most %.0f)" $group $distance $bist_max_distance]
+        set farthest [collar_distance $controller $macros]
+        if {$farthest eq ""} {
+            verdict 0 "bist $group: no cells of $controller"
+            continue
+        }
+        lassign $farthest distance cell macro
+        verdict [expr {$distance <= $bist_max_distance}] \
+            [format "bist %s: farthest collar cell %.1f um from its controller (at most %.0f), %s of %s" \
+                $group $distance $bist_max_distance $cell $macro]
     }
 }
 
