@@ -60,6 +60,7 @@ set bist_groups {
     completion  u_bist_completion               {xid cq_ctx moderation}                        {}
 }
 set bist_region_size 10.0
+set collar_strip_width 2.16
 set bist_max_distance 150.0
 
 # pins: per edge, the region that each group spans and its ports in order along the edge
