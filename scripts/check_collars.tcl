@@ -44,7 +44,7 @@ foreach {group controller group_roles lane_list} $bist_groups {
         [microns $centre_x] [microns $centre_y]]
 
     set worst {0.0 - - -}
-    set over 0
+    set over [dict create]
     set empty 0
     dict for {macro cells} [collar_cells $macros] {
         set kinds [dict create register 0 compare 0 mux 0 buffer 0]
@@ -54,7 +54,7 @@ foreach {group controller group_roles lane_list} $bist_groups {
             lassign [centre_of $inst] x y
             set distance [microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
             if {$distance > $bist_max_distance} {
-                incr over
+                dict set over $inst 1
             }
             if {$distance > [lindex $farthest 0]} {
                 set farthest [list $distance [plain_name $inst] $kind]
@@ -71,9 +71,10 @@ foreach {group controller group_roles lane_list} $bist_groups {
         }
     }
     verdict [expr {$empty == 0}] "bist $group: every collar has its registers and a macro input driver ($empty without)"
-    verdict [expr {$over == 0 && [lindex $worst 0] <= $bist_max_distance}] \
+    verdict [expr {[dict size $over] == 0 && [lindex $worst 0] <= $bist_max_distance}] \
         [format "bist %s: farthest collar cell %.1f um from its controller, at most %.0f (%s, %s of %s; %d cells over)" \
-            $group [lindex $worst 0] $bist_max_distance [lindex $worst 1] [lindex $worst 3] [lindex $worst 2] $over]
+            $group [lindex $worst 0] $bist_max_distance [lindex $worst 1] [lindex $worst 3] [lindex $worst 2] \
+            [dict size $over]]
 }
 
 set macros 0
