@@ -334,34 +334,47 @@ $(VIEW_SCAN): $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt scripts/scan_listing
 
 views: $(SMALL_VIEWS) $(LARGE_VIEWS) $(SDC_CHECKS)
 
-# port timing through the functional models at SS and FF against the block on its final layout
-COMPARE_CORNERS := ss ff
-PORT_TIMING_REPORT := $(VIEWS_DIR)/$(TOP)_port_timing_func.txt
+# port timing through every timing model against the block on its final layout at the model's corner
+compare_corners_func := ss tt ff
+compare_corners_shift := ss ff
+COMPARE_MODES := func shift
+PORT_TIMING_REPORTS := $(COMPARE_MODES:%=$(VIEWS_DIR)/$(TOP)_port_timing_%.txt)
 
 $(VIEWS_WORK)/$(TOP)_wrapper.v: $(PNR_DIR)/final.v scripts/port_timing.py
 	@mkdir -p $(@D)
 	python3 scripts/port_timing.py wrapper --top $(TOP) $< $@
 
-$(VIEWS_WORK)/flat_func_%.txt: $(VIEWS_WORK)/$(TOP)_func_ports.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
+define compare_rule
+$(VIEWS_WORK)/flat_$(1)_$(2).txt: $(VIEWS_WORK)/$(TOP)_$(1)_ports.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
   flow/views/port_flat.tcl flow/views/port_slacks.tcl
-	VIEWS_LIBS="$(view_libs_$*)" VIEWS_PORT_SDC=$< VIEWS_OUT=$@ \
-	  $(call pnr_script,flow/views/port_flat.tcl,$(VIEWS_LOG_DIR)/port_flat_$*.log) > /dev/null \
-	  || { tail -20 $(VIEWS_LOG_DIR)/port_flat_$*.log; exit 1; }
+	@mkdir -p $(VIEWS_LOG_DIR)
+	VIEWS_LIBS="$(view_libs_$(2))" VIEWS_PORT_SDC=$$< VIEWS_OUT=$$@ \
+	  $$(call pnr_script,flow/views/port_flat.tcl,$(VIEWS_LOG_DIR)/port_flat_$(1)_$(2).log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/port_flat_$(1)_$(2).log; exit 1; }
 
-$(VIEWS_WORK)/model_func_%.txt: $(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_WORK)/$(TOP)_wrapper.v \
-  $(VIEWS_WORK)/$(TOP)_func_wrapper.sdc flow/views/port_model.tcl flow/views/port_slacks.tcl
-	VIEWS_LIBS="$(view_libs_$*)" VIEWS_MODEL=$< VIEWS_WRAPPER=$(VIEWS_WORK)/$(TOP)_wrapper.v \
-	  VIEWS_PORT_SDC=$(VIEWS_WORK)/$(TOP)_func_wrapper.sdc VIEWS_OUT=$@ \
-	  sta -no_splash -exit flow/views/port_model.tcl > $(VIEWS_LOG_DIR)/port_model_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOG_DIR)/port_model_$*.log; exit 1; }
+$(VIEWS_WORK)/model_$(1)_$(2).txt: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_WORK)/$(TOP)_wrapper.v \
+  $(VIEWS_WORK)/$(TOP)_$(1)_wrapper.sdc flow/views/port_model.tcl flow/views/port_slacks.tcl
+	@mkdir -p $(VIEWS_LOG_DIR)
+	VIEWS_LIBS="$(view_libs_$(2))" VIEWS_MODEL=$$< VIEWS_WRAPPER=$(VIEWS_WORK)/$(TOP)_wrapper.v \
+	  VIEWS_PORT_SDC=$(VIEWS_WORK)/$(TOP)_$(1)_wrapper.sdc VIEWS_OUT=$$@ \
+	  sta -no_splash -exit flow/views/port_model.tcl > $(VIEWS_LOG_DIR)/port_model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/port_model_$(1)_$(2).log; exit 1; }
+endef
 
-$(PORT_TIMING_REPORT): $(COMPARE_CORNERS:%=$(VIEWS_WORK)/flat_func_%.txt) \
-  $(COMPARE_CORNERS:%=$(VIEWS_WORK)/model_func_%.txt) scripts/port_timing.py
-	python3 scripts/port_timing.py report --top $(TOP) --mode func --sdc $(VIEWS_WORK)/$(TOP)_func_ports.sdc \
-	  --corners $(COMPARE_CORNERS) --flat $(COMPARE_CORNERS:%=$(VIEWS_WORK)/flat_func_%.txt) \
-	  --model $(COMPARE_CORNERS:%=$(VIEWS_WORK)/model_func_%.txt) --out $@
+$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(compare_corners_$(mode)),$(eval $(call compare_rule,$(mode),$(corner)))))
 
-views-compare: $(PORT_TIMING_REPORT)
+# A report with an optimistic arc is written beside its target with the suffix .failed.
+define compare_report_rule
+$(VIEWS_DIR)/$(TOP)_port_timing_$(1).txt: $(foreach corner,$(compare_corners_$(1)),$(VIEWS_WORK)/flat_$(1)_$(corner).txt \
+  $(VIEWS_WORK)/model_$(1)_$(corner).txt) scripts/port_timing.py
+	python3 scripts/port_timing.py report --top $(TOP) --mode $(1) --sdc $(VIEWS_WORK)/$(TOP)_$(1)_ports.sdc \
+	  --corners $(compare_corners_$(1)) --flat $(compare_corners_$(1):%=$(VIEWS_WORK)/flat_$(1)_%.txt) \
+	  --model $(compare_corners_$(1):%=$(VIEWS_WORK)/model_$(1)_%.txt) --out $$@
+endef
+
+$(foreach mode,$(COMPARE_MODES),$(eval $(call compare_report_rule,$(mode))))
+
+views-compare: $(PORT_TIMING_REPORTS)
 
 # the worst setup path into each stage of the arbiter's frame on the final layout, func mode at SS
 FRAME_PATHS_REPORT := $(REPORT_DIR)/final/frame_paths.txt
