@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths model check-floorplan picture equiv views views-commit views-compare signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths model check-floorplan picture equiv views views-commit views-compare views-readback signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -298,7 +298,8 @@ $(VIEW_LEF): $(PNR_DIR)/final.odb flow/views/abstract.tcl $(VIEWS_SCRIPTS)
 
 # a mode's constraints as sign-off reads them, and the copies that its models and their comparison read
 $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_WORK)/$(TOP)_%_model.sdc $(VIEWS_WORK)/$(TOP)_%_ports.sdc \
-  $(VIEWS_WORK)/$(TOP)_%_wrapper.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views/sdc.tcl \
+  $(VIEWS_WORK)/$(TOP)_%_wrapper.sdc $(VIEWS_WORK)/$(TOP)_%_reference_ss.sdc \
+  $(VIEWS_WORK)/$(TOP)_%_reference_ff.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef flow/views/sdc.tcl \
   $(VIEWS_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_LOG_DIR)
 	VIEWS_MODE=$* VIEWS_SOURCE_SDC=constraints/$*.sdc VIEWS_OUT=$(VIEWS_DIR)/$(TOP)_$*.sdc VIEWS_WORK=$(VIEWS_WORK) \
@@ -333,6 +334,53 @@ $(VIEW_SCAN): $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt scripts/scan_listing
 	python3 scripts/scan_listing.py --top $(TOP) $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt $@
 
 views: $(SMALL_VIEWS) $(LARGE_VIEWS) $(SDC_CHECKS)
+
+# each mode's stand-alone SDC read back at SS and FF in plain OpenSTA, against the block's own
+# constraints on its final layout; the reference-pin form read in OpenSTA as well tells the
+# differences of the two timers from those of the two forms
+READBACK_CORNERS := ss ff
+READBACK_REPORTS := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_sdc_readback_%.txt)
+
+define readback_rule
+$(VIEWS_WORK)/block_$(1)_$(2).txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(SDC_FILES) \
+  flow/views/port_flat.tcl flow/views/port_slacks.tcl
+	@mkdir -p $$(@D) $(VIEWS_LOG_DIR)
+	VIEWS_LIBS="$(view_libs_$(2))" VIEWS_PORT_SDC=constraints/$(1).sdc VIEWS_OUT=$$@ \
+	  $$(call pnr_script,flow/views/port_flat.tcl,$(VIEWS_LOG_DIR)/block_$(1)_$(2).log) > /dev/null \
+	  || { tail -20 $(VIEWS_LOG_DIR)/block_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_WORK)/standalone_$(1)_$(2).txt: $(VIEWS_DIR)/$(TOP)_$(1).sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(2).spef \
+  flow/views/port_standalone.tcl flow/views/port_slacks.tcl
+	@mkdir -p $$(@D) $(VIEWS_LOG_DIR)
+	VIEWS_LIBS="$(view_libs_$(2))" VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  VIEWS_PORT_SDC=$$< VIEWS_OUT=$$@ \
+	  sta -no_splash -exit flow/views/port_standalone.tcl > $(VIEWS_LOG_DIR)/standalone_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/standalone_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_WORK)/reference_$(1)_$(2).txt: $(VIEWS_WORK)/$(TOP)_$(1)_reference_$(2).sdc $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/$(TOP)_$(2).spef flow/views/port_standalone.tcl flow/views/port_slacks.tcl
+	@mkdir -p $$(@D) $(VIEWS_LOG_DIR)
+	VIEWS_LIBS="$(view_libs_$(2))" VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  VIEWS_PORT_SDC=$$< VIEWS_OUT=$$@ \
+	  sta -no_splash -exit flow/views/port_standalone.tcl > $(VIEWS_LOG_DIR)/reference_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/reference_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call readback_rule,$(mode),$(corner)))))
+
+define readback_report_rule
+$(VIEWS_DIR)/$(TOP)_sdc_readback_$(1).txt: $(READBACK_CORNERS:%=$(VIEWS_WORK)/block_$(1)_%.txt) \
+  $(READBACK_CORNERS:%=$(VIEWS_WORK)/standalone_$(1)_%.txt) $(READBACK_CORNERS:%=$(VIEWS_WORK)/reference_$(1)_%.txt) \
+  scripts/sdc_readback.py
+	python3 scripts/sdc_readback.py --top $(TOP) --mode $(1) --sdc $(VIEWS_DIR)/$(TOP)_$(1).sdc \
+	  --corners $(READBACK_CORNERS) --block $(READBACK_CORNERS:%=$(VIEWS_WORK)/block_$(1)_%.txt) \
+	  --standalone $(READBACK_CORNERS:%=$(VIEWS_WORK)/standalone_$(1)_%.txt) \
+	  --reference $(READBACK_CORNERS:%=$(VIEWS_WORK)/reference_$(1)_%.txt) --out $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call readback_report_rule,$(mode))))
+
+views-readback: $(READBACK_REPORTS)
 
 # port timing through every timing model against the block on its final layout at the model's corner
 compare_corners_func := ss tt ff
