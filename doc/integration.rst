@@ -114,9 +114,7 @@ Port budgets
 
 Every port is registered at the boundary. The block's constraints give each
 port an external delay counted from the mean clock arrival at the block's
-port registers, which the stand-alone constraints (``views/wqs_func.sdc``,
-``views/wqs_shift.sdc`` and ``views/wqs_bist.sdc``) write as values with
-their clock and a reference pin.
+port registers.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +140,61 @@ their clock and a reference pin.
      - ``clk`` (both clocks in shift)
      - 400 ps
      - the block's own, to be agreed with the chip's DFT owner
+
+The stand-alone constraints (``views/wqs_func.sdc``, ``views/wqs_shift.sdc``
+and ``views/wqs_bist.sdc``) give the same budgets as values against the clock
+edge at the block's clock port, so that they name nothing inside the block.
+Each value holds the insertion delay of the register that the block's
+constraints take as the mean arrival at one corner, that of SS in a ``-max``
+delay and that of FF in a ``-min`` delay. An input delay is the budget plus
+that insertion and an output delay the budget less it. The comment above the
+port delays gives the figures, the registers and the MD5 digest of the final
+DEF that they were measured on. An output that a bound without clock latency
+reaches (``set_max_delay -ignore_clock_latency``, from ``rst_n`` to the nine
+handshake outputs) gets a bound of its own, less the insertion, since such a
+bound drops a reference pin's latency but not a value. Setup is therefore
+exact at SS and hold at FF, apart from the clock reconvergence credit that the
+block takes between a register and its reference register, which the
+stand-alone values leave out. At the other
+corner the values are off by the change of insertion between the corners.
+``make views-readback`` reads each file in plain OpenSTA at SS and FF and
+compares every port's slack with the block's own timing on the final layout.
+On R22 (func and bist alike, stand-alone slack less the block's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Corner
+     - Check
+     - Inputs
+     - Outputs
+   * - SS
+     - setup
+     - -0.2 to +6.7 ps
+     - -40.3 to +0.1 ps
+   * - FF
+     - hold
+     - -0.1 to +10.3 ps
+     - -20.6 to -6.6 ps
+   * - FF
+     - setup
+     - -160.7 to -137.8 ps
+     - 0 to +117.2 ps
+   * - SS
+     - hold
+     - -137.7 to -100.6 ps
+     - +120.1 to +130.9 ps
+
+Read in the same timer with the reference pins instead, the stand-alone
+values differ by at most 0.1 ps in the optimistic direction at SS setup and
+FF hold. The rest at those corners lies between the router's timer and
+OpenSTA on the same extraction. The outputs are pessimistic by the clock
+reconvergence credit, up to 40 ps on the AHB-Lite read data. At FF the
+outputs' setup and at SS their hold read up to 131 ps optimistic, so the
+chip must take setup at FF and hold at SS from the timing models, not from
+these files. In shift mode OpenSTA leaves the registers behind the open clock
+gates untimed, so the readback covers 245 of the 1,301 ports there.
 
 Resets
 ======
@@ -205,17 +258,21 @@ from the final layout and its extraction in a session of its own corner.
 
 The func models also serve BIST mode, which differs only in the collar
 select. The SRAM macros have a typical timing view only, so their share of
-every arc is an estimate at every corner. ``make views-compare`` times the
-functional models at SS and FF, in a wrapper, against the block's own timing
-on the final layout. On R22 the output delays agree within 0.5 ps. The setup
-requirement of the five scan inputs whose chains begin on hclk cells
-(``scan_in[7]``, ``scan_in[9]`` and ``scan_in[13]`` to ``scan_in[15]``) is
-about 307 ps too optimistic at SS and 170 ps at FF, because their first flops
-fall under the clock-crossing bound in func mode, which the model leaves out.
-The hold requirement of ``wm_bid[2]`` is 5.5 ps too optimistic at SS. Every
-other input arc agrees within 5 ps. On R21 (run V2) the same comparison gave
-315 and 180 ps for seven scan inputs and 5.1 to 7.4 ps of hold on six data
-inputs.
+every arc is an estimate at every corner. ``make views-compare`` times each
+of the five models, in a wrapper at its corner, against the block's own timing
+on the final layout, and fails when an arc asks less than the layout by more
+than the larger of 5 ps and 1% of the layout's figure. Two corrections are made
+after the models are written. The five scan inputs whose chains begin on hclk
+cells (``scan_in[7]``, ``scan_in[9]`` and ``scan_in[13]`` to ``scan_in[15]``)
+fall under the clock-crossing bound in func mode, which ignores clock latency,
+while the model writer folds hclk's insertion into their setup arcs (303 ps at
+SS). Their setup arcs are raised by that insertion. The hold arcs of every
+data input are raised by the delay of its wire from the port to its furthest
+load, because a top lumps that wire into the pin's capacitance and its driver
+then arrives later than on the extracted net (5.5 ps on ``wm_bid[2]`` at SS).
+On R22 no arc of any model is then optimistic beyond the limit. The largest
+optimism left is 4.3 ps on the setup of ``scan_in[9]`` at SS, and the output
+delays agree within 0.5 ps.
 
 GDS, netlist and parasitics
 ===========================

@@ -510,6 +510,17 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `S7 <s7.rst>`__
+   * - V3
+     - R22
+     - core 413.64 x 168.75
+     - hand-off views, model comparison and constraints readback
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `V3 <v3.rst>`__
    * - S2
      - commit 4cb65cc
      - \-
