@@ -1,0 +1,177 @@
+"""Port slacks of a stand-alone SDC, read in plain OpenSTA on the hand-off netlist, against the
+block's own timing with its mode constraints on the final layout, corner by corner."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# The stand-alone delays hold the slow corner's insertion on -max and the fast corner's on -min,
+# so setup binds at SS and hold at FF. Where they bind, no port may read more slack from the
+# stand-alone form than from the reference-pin form in the same timer by more than LIMIT_PS.
+BINDING = {"setup": "ss", "hold": "ff"}
+LIMIT_PS = 0.5
+
+
+def read_slacks(path):
+    slacks = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"sdc readback: {path}:{number}: unexpected line: {line}")
+        slacks[fields[0]] = tuple(None if value == "-" else float(value) for value in fields[1:])
+    if not slacks:
+        sys.exit(f"sdc readback: no ports in {path}")
+    return slacks
+
+
+def read_sdc(sdc):
+    """Each port's direction, and each clock's insertion figures from the note on the port delays."""
+    text = Path(sdc).read_text()
+    directions = {port: kind for kind, port in
+                  re.findall(r"^set_(input|output)_delay .*\[get_ports \{(\S+)\}\]$", text, re.M)}
+    insertion = {}
+    pattern = (r"^# (\S+): inputs ([\d.]+) ps at SS \(late\) and ([\d.]+) ps at FF \(early\), outputs ([\d.]+) ps"
+               r" at SS \(early\)\n#\s+and ([\d.]+) ps at FF \(late\)")
+    for clock, input_ss, input_ff, output_ss, output_ff in re.findall(pattern, text, re.M):
+        insertion[clock] = tuple(float(value) for value in (input_ss, input_ff, output_ss, output_ff))
+    if not directions or not insertion:
+        sys.exit(f"sdc readback: no port delays or no insertion note in {sdc}")
+    return directions, insertion
+
+
+def sense(low, high):
+    if high <= LIMIT_PS and low >= -LIMIT_PS:
+        return "equal"
+    if high <= LIMIT_PS:
+        return "pessimistic"
+    if low >= -LIMIT_PS:
+        return "optimistic"
+    return "mixed"
+
+
+def spread(differences):
+    low, high = min(differences), max(differences)
+    return low, high, sum(differences) / len(differences), sense(low, high)
+
+
+def report(args):
+    directions, insertion = read_sdc(args.sdc)
+    summary, details, one_sided, faults = [], [], [], []
+    for corner, block_path, standalone_path, reference_path in zip(args.corners, args.block, args.standalone,
+                                                                   args.reference):
+        block = read_slacks(block_path)
+        standalone = read_slacks(standalone_path)
+        reference = read_slacks(reference_path)
+        if not set(block) == set(standalone) == set(reference):
+            missing = sorted((set(block) ^ set(standalone)) | (set(block) ^ set(reference)))
+            sys.exit(f"sdc readback: {corner}: the tables list other ports, first {missing[0]}")
+        for index, check in enumerate(("setup", "hold")):
+            rows = [(port, block[port][index], standalone[port][index], reference[port][index])
+                    for port in sorted(block)]
+            for port, a, b, r in rows:
+                if (a is None) != (b is None):
+                    # the same timer with the reference pins tells whether the form or the timer drops it
+                    cause = "forms" if (r is None) != (b is None) else "timers"
+                    one_sided.append((corner, check, port, a, b, cause))
+                    if a is not None and cause == "forms":
+                        faults.append(f"{corner} {check}: {port} is timed by the block but not stand-alone")
+            timed = [row for row in rows if row[1] is not None and row[2] is not None]
+            if not timed:
+                faults.append(f"{corner} {check}: no port is timed on both sides")
+                continue
+            worst = max(timed, key=lambda row: abs(row[2] - row[1]))
+            summary.append((corner, check, len(timed), worst))
+            for kind in ("input", "output"):
+                chosen = [row for row in timed if directions.get(row[0]) == kind]
+                both = [row for row in chosen if row[3] is not None]
+                if chosen and both:
+                    details.append((corner, check, kind, len(chosen), len(both),
+                                    spread([b - a for _, a, b, _ in chosen]),
+                                    spread([b - r for _, _, b, r in both]),
+                                    spread([r - a for _, a, _, r in both])))
+            if BINDING[check] == corner:
+                faults += [f"{corner} {check}: {port} reads {b - r:+.2f} ps more slack stand-alone than with the"
+                           " reference pin" for port, _, b, r in timed if r is not None and b - r > LIMIT_PS]
+
+    lines = [
+        f"# stand-alone constraints of {args.top} in {args.mode} mode read back, generated by make views-readback",
+        f"# {args.sdc} in plain OpenSTA on the hand-off netlist and its extraction, against the block on its",
+        "# final layout with its own constraints, one corner a session. Differences are in ps of slack, so a",
+        "# positive one is optimistic: total is stand-alone minus block, forms is stand-alone minus the",
+        "# reference-pin form in OpenSTA, timers is that form in OpenSTA minus the block.",
+        "",
+        f"{'corner':<6}  {'check':<5}  {'ports':>5}  {'max |total|':>11}  worst port",
+    ]
+    for corner, check, count, (port, a, b, _) in summary:
+        lines.append(f"{corner:<6}  {check:<5}  {count:>5}  {abs(b - a):>11.2f}  {port} (block {a:.2f},"
+                     f" stand-alone {b:.2f})")
+    lines += ["", f"{'corner':<6}  {'check':<5}  {'ports':<7}  {'count':>5}  {'total min':>9}  {'max':>7}  "
+              f"{'mean':>7}  {'stand-alone is':<14}  {'forms min':>9}  {'max':>7}  {'timers min':>10}  {'max':>7}"]
+    for corner, check, kind, count, referenced, total, forms, timers in details:
+        lines.append(f"{corner:<6}  {check:<5}  {kind + 's':<7}  {count:>5}  {total[0]:>9.2f}  {total[1]:>7.2f}  "
+                     f"{total[2]:>7.2f}  {total[3]:<14}  {forms[0]:>9.2f}  {forms[1]:>7.2f}  {timers[0]:>10.2f}  "
+                     f"{timers[1]:>7.2f}")
+    lines.append("")
+    for check, corner in BINDING.items():
+        for row in (row for row in summary if row[:2] == (corner, check)):
+            port, a, b, _ = row[3]
+            chosen = [d for d in details if d[:2] == (corner, check)]
+            most = max(d[5][1] for d in chosen)
+            forms = max(d[6][1] for d in chosen)
+            referenced = sum(d[4] for d in chosen)
+            lines.append(f"{check} at {corner.upper()}, where the stand-alone delays assume that corner's insertion:"
+                         f" the two agree within {abs(b - a):.2f} ps over {row[2]} ports; no port reads more than"
+                         f" {most:.2f} ps more slack stand-alone; between the two forms in OpenSTA at most {forms:.2f} ps"
+                         f" over the {referenced} ports timed with the reference pins too")
+    for corner, check, kind, count, referenced, total, forms, timers in details:
+        if BINDING[check] != corner:
+            lines.append(f"{check} at {corner.upper()}: {kind}s {total[3]}, {total[0]:.1f} to {total[1]:.1f} ps,"
+                         f" mean {total[2]:.1f} ps")
+    lines.append("insertion at the reference registers, SS less FF: " + ", ".join(
+        f"{clock} late {values[0] - values[3]:.1f} ps and early {values[2] - values[1]:.1f} ps"
+        for clock, values in sorted(insertion.items())))
+    lines += ["", f"ports timed on one side only: {len(one_sided)} (forms: the two forms differ in OpenSTA too,"
+              " timers: they agree there)"]
+    counts = {}
+    for corner, check, port, a, b, cause in one_sided:
+        key = (corner, check, "block" if b is None else "stand-alone", cause)
+        counts[key] = counts.get(key, 0) + 1
+    for (corner, check, side, cause), count in sorted(counts.items()):
+        lines.append(f"  {corner} {check}: {count} timed by the {side} only ({cause})")
+    for corner, check, port, a, b, cause in one_sided:
+        lines.append(f"  {corner} {check} {port}: block {'-' if a is None else f'{a:.2f}'}, "
+                     f"stand-alone {'-' if b is None else f'{b:.2f}'} ({cause})")
+    lines += ["", f"faults: {len(faults)}"] + [f"  {fault}" for fault in faults]
+
+    out = Path(args.out)
+    failed = out.with_name(out.name + ".failed")
+    text = "\n".join(lines) + "\n"
+    if faults:
+        failed.write_text(text)
+        out.unlink(missing_ok=True)
+        print(f"sdc readback: {args.mode}: {len(faults)} faults, {failed}")
+        sys.exit(1)
+    failed.unlink(missing_ok=True)
+    out.write_text(text)
+    print(f"sdc readback: {args.mode}: no faults, {len(one_sided)} one-sided, {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--top", default="wqs")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--block", nargs="+", required=True)
+    parser.add_argument("--standalone", nargs="+", required=True)
+    parser.add_argument("--reference", nargs="+", required=True)
+    args = parser.parse_args()
+    if not len(args.corners) == len(args.block) == len(args.standalone) == len(args.reference):
+        sys.exit("sdc readback: give one table of each kind for each corner")
+    report(args)
+
+
+if __name__ == "__main__":
+    main()
