@@ -6,7 +6,7 @@ Farsund-WQS has full scan through 16 chains and memory BIST on all of its
 SRAM macros through four controllers, one for each floorplan region. This
 document is written for the chip's DFT owner. The chain order itself is a
 generated view (``views/wqs_scan_chains.txt``, built by ``make views`` from
-the final layout), and the figures below come from run R22 of release 1.1.
+the final layout), and the figures below come from run R23 of release 1.2.
 
 Test ports
 ==========
@@ -69,7 +69,7 @@ holds hclk flops takes them first and passes to its clk flops through a
 lockup latch (``DLL``) clocked by hclk, which is open in the low phase of
 hclk. No chain ends on the first flop of a synchronizer.
 
-.. list-table:: Chains in run R22
+.. list-table:: Chains in run R23
    :header-rows: 1
    :widths: 30 70
 
@@ -82,10 +82,10 @@ hclk. No chain ends on the first flop of a synchronizer.
    * - Length
      - 1,345 or 1,346 cells
    * - Chains with hclk cells
-     - 7, 9 and 13 to 15, each starting with 2 to 158 hclk cells and one
+     - 6, 7, 9, 11 to 15, each starting with 3 to 89 hclk cells and one
        lockup latch before its clk cells
    * - Lockup latches
-     - 5 (``scan_lockup_N`` on chain N)
+     - 8 (``scan_lockup_N`` on chain N)
 
 The scan flop has only an inverted output, so each chain inverts the shifted
 data once per cell and once per inverting buffer. The listing gives each
@@ -185,29 +185,79 @@ Collars
 -------
 
 The collar's mux lies on the functional path in front of the macro pins, so
-the functional timing closes with it. Each controller sits in a 10 x 10 um
-region at the middle of its group's pin channels. No collar may lie more than
-150 um, measured Manhattan, from its controller.
+the functional timing closes with it. A collar is every cell that serves its
+macro's test: the wrapper's six registers, the compare and fail logic in
+front of them, and the driver of each macro input (the mux) with the buffers
+between that driver and the pin. No collar cell may lie more than 150 um,
+measured Manhattan, from the middle of its controller's cells.
 
-.. list-table:: Farthest collar of each group on the final layout of run R22
+Each collar is fenced into a 2.16 um strip along its macro's pin edge, on the
+outer side of the macro's half channel, and the soft blockage covers only the
+inner 3.84 um next to the pins. The function-state macros keep their half
+channel free of cells, so their strips lie just beyond it. Each controller is
+fenced into a 10 x 10 um region where the farthest corner of its group's
+strips is nearest, because the limit binds on the farthest cell. The
+placement script finds the collar cells by query on the netlist. Buffers that
+the repairs add later join no fence, and the check counts them where they
+lie.
+
+.. list-table:: Farthest collar cell of each group on the final layout of run R23
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 22 36 20
 
    * - Group
+     - Cell (final netlist)
+     - Macro
      - Distance
-     - Limit
    * - 0, fetch control
-     - 126.0 um
-     - 150 um
+     - ``_125332_``, mux
+     - SQ context bank 2
+     - 122.0 um
    * - 1, lanes 0 and 1
-     - 86.6 um
-     - 150 um
+     - ``_111426_``, compare
+     - lane 1, entry buffer high
+     - 119.3 um
    * - 2, lanes 2 and 3
-     - 83.3 um
-     - 150 um
+     - ``_121175_``, compare
+     - lane 2, entry buffer low
+     - 133.3 um
    * - 3, completion
-     - 92.0 um
-     - 150 um
+     - ``_091079_``, compare
+     - CQ context bank 3
+     - 137.4 um
+
+The collar check of ``make signoff-own`` measures every collar cell and
+fails any over the limit. On the layout of release 1.1 (run R22), where only
+the controllers were fenced, it fails three groups: a compare gate of SQ
+context bank 0 at 165.1 um, a staging mux of lane 0 at 153.5 um and an
+address mux shared by the four moderation banks at 245.9 um.
+``make collars-fault`` moves one collar mux of the fetch group to the far
+corner of the core and requires the check to fail.
+
+Fencing the muxes in front of the pins costs functional setup slack into
+the macros at SS (``make collar-paths``). Each group's worst path into a
+macro input moved from R22 to R23 as follows. The worst hold slack at FF of
+each group rose by 1 to 4 ps.
+
+.. list-table:: Worst setup slack at SS into macro inputs, func mode
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - R22
+     - R23
+   * - 0, fetch control
+     - +57.7 ps (function state A)
+     - +36.2 ps (function state B)
+   * - 1, lanes 0 and 1
+     - +82.2 ps (lane 1, entry buffer high)
+     - +48.3 ps (lane 1, entry buffer low)
+   * - 2, lanes 2 and 3
+     - +76.9 ps (lane 3, entry buffer high)
+     - +66.2 ps (lane 2, entry buffer low)
+   * - 3, completion
+     - +98.1 ps (moderation bank 3)
+     - +89.8 ps (exchange-ID bank 1)
 
 Verification
 ============

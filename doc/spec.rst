@@ -1196,17 +1196,19 @@ At six lanes lanes 4 and 5 join group 2. A controller drives all macros of
 its group with one sequence over the group's largest depth, and a macro
 ignores addresses beyond its own depth. The collar's mux sits on the
 functional path in front of the macro pins, so the functional timing closes
-with it. No collar may lie more than 150 um, measured Manhattan, from its
-controller. A run takes ten operations per address over the group's largest
-depth, one operation a cycle, so the completion group sets the run length at
-20,480 cycles plus about ten for start and finish. ``bist_done`` rises when
-every group has finished. Each controller is placed in a 10 x 10 um region
-at the middle of its group's pin channels, moved to the nearest free rows
-where that middle falls on a macro. In the placement of run P2 (runs are
-named as in *Runs*) the farthest collar of a group lay 47 to 121 um from its
-controller (fetch 103.5, lanes 0 and 1 121.2, lanes 2 and 3 46.8,
-completion 66.6 um). For the packing of one lane a column the collar check
-on the final layout of run R11 gives these distances.
+with it. No collar cell may lie more than 150 um, measured Manhattan, from
+the middle of its controller, a collar being the wrapper's registers, the
+compare and fail logic in front of them and the driver of each macro input
+with the buffers between. A run takes ten operations per address over the
+group's largest depth, one operation a cycle, so the completion group sets
+the run length at 20,480 cycles plus about ten for start and finish.
+``bist_done`` rises when every group has finished. Each collar is fenced into
+a 2.16 um strip along its macro's pin edge, on the outer side of the half
+channel (beyond it for the function-state macros), and each controller into
+a 10 x 10 um region where the farthest corner of its group's strips is
+nearest. In run R23 (runs are named as in *Runs*) the farthest collar cell
+of a group lay 119.3 to 137.4 um from its controller (fetch 122.0, lanes 0
+and 1 119.3, lanes 2 and 3 133.3, completion 137.4 um).
 
 
 Floorplan
@@ -1265,17 +1267,18 @@ channel and the other three edges are closed.
      - rows cut back by 1.0 um
    * - pin
      - 6.0 um
-     - soft placement blockage over the half channel
+     - soft placement blockage over the inner 3.84 um, and the collar's
+       fence over the outer 2.16 um
    * - pin of a ``fakeregfile_128x64``
      - 6.0 um
      - soft placement blockage over the half channel, and a hard one from
-       1.5 um beyond the pin edge
+       1.5 um beyond the pin edge; the collar's fence over the 2.16 um
+       beyond the half channel
 
 Two macros that face each other share one 12.0 um channel, which carries the
 pin escapes and keeps room for the hold buffers that the macro inputs need.
-The soft blockage keeps global placement out of the channel, while
-legalization and later repairs may still place cells there (collar muxes and
-hold buffers). Where two 84 um macros stand one above the other, 0.72 um is
+The soft blockage keeps global placement away from the pins, while
+legalization and later repairs may still place cells there (hold buffers). Where two 84 um macros stand one above the other, 0.72 um is
 left between them once the pins are on their tracks, less than two closed
 halos. This is accepted because no row fits there, and run R11 routed it
 without a DRC marker.

@@ -510,6 +510,28 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `S7 <s7.rst>`__
+   * - R23b
+     - commit 7d168fb with the collar registers left out of the fences
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func -99.3
+     - -472.5
+     - +8.5 (shift at SS +27.4)
+     - 0
+     - 0
+     - 16,356
+     - `R23 <r23.rst>`__
+   * - R23
+     - commit 7d168fb, 87,365 cells
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +13.2, bist +13.2 (sign-off +2.0)
+     - 0
+     - +12.3 (shift at SS +0.9, sign-off +3.8)
+     - 0
+     - 0
+     - 16,457
+     - `R23 <r23.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
