@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -381,6 +381,20 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call readback_report_rule,$(mode))))
 
 views-readback: $(READBACK_REPORTS)
+
+# insertion delay of each clock at SS and FF over every register, latch and macro clock pin, in
+# plain STA on the hand-off netlist, its extraction and the func constraints
+INSERTION_REPORTS := $(VIEWS_DIR)/$(TOP)_insertion_ss.txt $(VIEWS_DIR)/$(TOP)_insertion_ff.txt
+
+$(VIEWS_DIR)/$(TOP)_insertion_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func.sdc \
+  flow/views/insertion.tcl
+	VIEWS_LIBS="$(view_libs_$*)" VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEWS_CORNER=$* VIEWS_OUT=$@ \
+	  sta -no_splash -exit flow/views/insertion.tcl > $(VIEWS_LOG_DIR)/insertion_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG_DIR)/insertion_$*.log; exit 1; }
+	@cat $@
+
+views-insertion: $(INSERTION_REPORTS)
 
 # port timing through every timing model against the block on its final layout at the model's corner
 compare_corners_func := ss tt ff
