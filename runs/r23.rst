@@ -180,10 +180,10 @@ collar mux is moved to the far corner of the core::
    pass bist completion: farthest collar cell 137.4 um from its controller, at most 150 (_091079_, compare of u_exchange.u_cq_ctx.g_bank[3].u_bank.u_bank.u_macro; 0 cells over)
 
    moved _119542_ of u_fetch.u_sq_ctx.g_bank[0].u_bank.u_mem.u_macro to (413.80, 169.91) um
-   FAIL bist fetch: farthest collar cell 444.6 um from its controller, at most 150 (_119542_, mux of u_fetch.u_sq_ctx.g_bank[0].u_bank.u_mem.u_macro; 9 cells over)
+   FAIL bist fetch: farthest collar cell 444.6 um from its controller, at most 150 (_119542_, mux of u_fetch.u_sq_ctx.g_bank[0].u_bank.u_mem.u_macro; 1 cells over)
 
-That fault run counted a cell once for each collar it serves; the check now
-counts each cell once.
+The first fault run counted the moved mux once for each of the nine collars
+that it serves (``9 cells over``); the check now counts each cell once.
 
 Sign-off's timing on R23
 ========================
