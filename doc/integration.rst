@@ -196,8 +196,9 @@ reconvergence credit, up to 55 ps on the AHB-Lite read data. At FF the
 outputs' setup and at SS their hold read up to 151 ps optimistic, so the
 chip must take setup at FF and hold at SS from the timing models, not from
 these files. In shift mode OpenSTA leaves the registers behind the open clock
-gates untimed, so the readback covers only part of the ports there (245 of
-1,301 on R22). Two inputs without a load (``ahb_htrans[0]`` and
+gates untimed, so the readback covers 243 of the 1,301 ports there, where
+an input reads up to 14.3 ps more slack stand-alone at SS setup, between the
+timers. Two inputs without a load (``ahb_htrans[0]`` and
 ``cpl_data[127]``) get a port slack in OpenSTA, though no path starts there.
 
 Resets

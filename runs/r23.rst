@@ -194,3 +194,37 @@ passed 54 of 54 items, with setup +2.0 ps at SS in func and bist mode
 flow's figure for these port paths), hold +3.8 ps at SS in shift mode
 (``scan_in[12]``) and +9.6 ps at FF. Both worst figures are the scan-input
 window described above, and the margin is thin.
+
+Views of R23
+============
+
+The views of R23 were built by ``make views`` on the layout of R23 (final
+DEF MD5 digest 4270682f71ed5e9fba3756acb7c6aa0e, the digest that the
+stand-alone constraints name) and equal those that the release run S8
+rebuilt. ``make views-compare`` passes every model::
+
+   func_ss: pass, no arc optimistic beyond the tolerance
+   func_tt: pass, no arc optimistic beyond the tolerance
+   func_ff: pass, no arc optimistic beyond the tolerance
+   shift_ss: pass, no arc optimistic beyond the tolerance
+   shift_ff: pass, no arc optimistic beyond the tolerance
+   func_ss    input setup requirement     526    524      -4.4       4.4       -0.6           0            0  scan_in[7] (-4.4)
+   func_ss    input hold requirement      526    516      -0.8       2.7       -0.6           0            0  cpl_data[126] (-0.8)
+
+The eight chains that begin on hclk cells had their setup arcs raised by
+353 to 356 ps at SS and 198 to 199 ps at FF. ``make views-readback`` gives,
+in func mode::
+
+   setup at SS, where the stand-alone delays assume that corner's insertion: the two agree within 49.35 ps over 1301 ports; no port reads more than 6.26 ps more slack stand-alone; between the two forms in OpenSTA at most 0.11 ps over the 1299 ports timed with the reference pins too
+   hold at FF, where the stand-alone delays assume that corner's insertion: the two agree within 25.93 ps over 1291 ports; no port reads more than 9.03 ps more slack stand-alone; between the two forms in OpenSTA at most 0.00 ps over the 1291 ports timed with the reference pins too
+
+The 49.35 ps is pessimism on the outputs, where the stand-alone values
+leave out the clock reconvergence credit. Shift mode compares 243 ports,
+because OpenSTA passes no rising edge through the clock gates that
+``scan_en`` holds open, and there an input reads up to 14.29 ps more slack
+stand-alone at SS setup. ``make views-insertion`` gives::
+
+   ss clk: 21289 clock pins, 323.5 to 418.4 ps (94.9 ps spread), earliest u_fetch.u_issue.u_tracker.u_macro/rclk, latest u_exchange.u_intr_mod.g_bank[0].u_bank.u_macro/clk
+   ss hclk: 272 clock pins, 348.6 to 417.2 ps (68.6 ps spread), earliest scan_lockup_7/CLK, latest u_ahb_regs.ctx_data[59]$_DFFE_PP_/CLK
+   ff clk: 21289 clock pins, 191.6 to 249.9 ps (58.3 ps spread), earliest u_fetch.u_issue.u_tracker.u_macro/rclk, latest u_exchange.u_intr_mod.g_bank[0].u_bank.u_macro/clk
+   ff hclk: 272 clock pins, 195.8 to 234.0 ps (38.2 ps spread), earliest scan_lockup_7/CLK, latest u_ahb_regs.ctx_data[13]$_DFFE_PP_/CLK
