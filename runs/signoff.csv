@@ -7,16 +7,16 @@ wqs,bench_same_function_grant_cycles,2
 wqs,bench_stalled_guest_entries_per_kcycle,435
 wqs,bench_workload_window_end_ns,57577
 wqs,bench_workload_window_start_ns,51865
-wqs,cell_area_um2,16089.5
+wqs,cell_area_um2,16456.5
 wqs,core_area_um2,69801.8
 wqs,die_area_um2,72336.3
-wqs,excepted_endpoints,1304
+wqs,excepted_endpoints,1328
 wqs,exceptions,17
-wqs,hold_slack_ns,0.011897
+wqs,hold_slack_ns,0.003767
 wqs,max_delays_ns,3.452
 wqs,period_ns,0.952
-wqs,power_mw,252.316
-wqs,setup_slack_ns,0.036174
+wqs,power_mw,253.564
+wqs,setup_slack_ns,0.002045
 wqs,synth_cells,87957
-wqs,timed_endpoints,140307
-wqs,wire_length_um,1.33734e+06
+wqs,timed_endpoints,140106
+wqs,wire_length_um,1.49369e+06
