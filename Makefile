@@ -508,7 +508,7 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BENCH_DIR) $(BUILD_DIR)/equiv $(BUILD_DIR)/pictures \
-	  $(VIEWS_DIR)
+	  $(VIEWS_DIR) $(BUILD_DIR)/fault
 
 # continuous integration: the function checks, the flow at full size, the early sign-off of the
 # placed design and the project's own floorplan and slack checks
