@@ -532,6 +532,28 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 16,457
      - `R23 <r23.rst>`__
+   * - S8
+     - R23 rebuilt from commit e0b13ae
+     - core 413.64 x 168.75
+     - release run, whole sign-off, SIGNOFF PASS
+     - func and bist +2.0 at SS, +144.4 at TT
+     - 0
+     - +9.6 (SS +30.1, shift at SS +3.8)
+     - \-
+     - deck: pass
+     - 16,456
+     - `S8 <s8.rst>`__
+   * - S8R
+     - R23 as rebuilt by S8
+     - core 413.64 x 168.75
+     - release bars, SIGNOFF PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `S8 <s8.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75

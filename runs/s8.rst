@@ -96,3 +96,19 @@ the pin channels.
 The project's own checks passed 7 of 7 on S8's layout, the collar check
 among them, with the farthest collar cell of each group at 122.0 (fetch),
 119.3 (lanes 0 and 1), 133.3 (lanes 2 and 3) and 137.4 um (completion).
+
+Release bars
+============
+
+S8R is ``signoff run signoff/wqs.toml --release -j 14`` on a fresh clone of
+commit d119bb3, which adds S8's recorded figures to e0b13ae, with S8's build
+folder and an empty HOME, from 01:59:56 to 03:26:19 UTC (5,183 s, exit 0).
+The locked files were beside the clone, so the lock check compared them::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      13 of 13 items passed, 16 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wqs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of S8 passed again on the same layout, with the lock check and
+the record check (23 of 23 figures within 2% of ``runs/signoff.csv``).
