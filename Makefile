@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion lying-trial lying-control signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -94,7 +94,7 @@ synth: $(NETLIST)
 PNR_STAGES := floorplan place cts route eco final
 # A stage hashes its own script and every shared one, but not the other stages' scripts nor the
 # picture script.
-FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl flow/frame_paths.tcl flow/collar_paths.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
+FLOW_SCRIPTS = $(sort $(filter-out flow/picture.tcl flow/frame_paths.tcl flow/collar_paths.tcl $(HOOK_DIR)/lying_route.tcl,$(wildcard flow/*.tcl flow/*.py $(HOOK_DIR)/*.tcl)))
 flow_inputs = $(filter-out $(patsubst %,flow/%.tcl,$(filter-out $(1),$(PNR_STAGES))),$(FLOW_SCRIPTS)) $(SDC_FILES) tools/tools.mk
 previous_floorplan :=
 previous_place := floorplan
@@ -469,6 +469,37 @@ collars-fault: $(PNR_DIR)/final.def
 	  echo "collars-fault: the collar check passed the moved cell"; exit 1; fi
 	@grep '^FAIL' $(FAULT_DIR)/check_collars.txt || { echo "collars-fault: the check stopped without a verdict"; exit 1; }
 
+# trial of the lying 2048x39 macros on a 4:1 outline: one placement, then each candidate access
+# to their pins through detailed routing, and the rule deck over their pin edges (Farsund-WQS
+# Specification, Floorplan, "Pin access of lying macros"); exits 1 unless every pin is reached
+LYING_DIR := $(BUILD_DIR)/lying
+LYING_ACCESSES := router via_in_pin off_track edge stub
+lying-trial: $(NETLIST) flow/lying/place.tcl flow/lying/route.tcl flow/lying/access.tcl flow/lying/pdn.tcl \
+  flow/lying/via_edge.lef flow/lying/window_drc.py tools/lying_summary.py tools/hooks/lying_route.tcl
+	@rm -rf $(LYING_DIR) && mkdir -p $(LYING_DIR) $(LOG_DIR)
+	LYING_DIR=$(LYING_DIR) REPORT_DIR=$(LYING_DIR)/reports $(call pnr_stage,lying/place,$(LOG_DIR)/lying_place.log) > /dev/null
+	@for access in $(LYING_ACCESSES); do \
+	  LYING_DIR=$(LYING_DIR) LYING_ACCESS=$$access LYING_OUT=$(LYING_DIR)/$$access REPORT_DIR=$(LYING_DIR)/reports \
+	    $(call pnr_stage,lying/route,$(LOG_DIR)/lying_$$access.log) > /dev/null 2>&1 \
+	    || echo "lying trial: $$access: the route step ended with an error (see $(LOG_DIR)/lying_$$access.log)"; \
+	done
+	PICTURE_DEF=$(LYING_DIR)/groute.def PICTURE_OUT=$(LYING_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/lying_picture.log 2>&1 || { tail -20 $(LOG_DIR)/lying_picture.log; exit 1; }
+	$(lying_summary) $(LYING_DIR) $(LOG_DIR) $(LYING_ACCESSES)
+
+# the same rule deck over the pin edges of the 2048x39 macros of the flow's final layout, where
+# they stand: the control for the trial's markers at the pins
+LYING_CONTROL_DIR := $(BUILD_DIR)/lying_control
+lying-control: $(PNR_DIR)/final.odb flow/lying/control.tcl flow/lying/window_drc.py
+	@rm -rf $(LYING_CONTROL_DIR) && mkdir -p $(LYING_CONTROL_DIR) $(LOG_DIR)
+	LYING_CONTROL_DIR=$(LYING_CONTROL_DIR) $(call pnr_script,flow/lying/control.tcl,$(LOG_DIR)/lying_control.log) > /dev/null
+	-klayout -b -r flow/lying/window_drc.py -rd gds=$(PNR_DIR)/final.gds -rd top=$(TOP) \
+	  -rd windows=$(LYING_CONTROL_DIR)/windows.txt -rd points=$(LYING_CONTROL_DIR)/pins.txt \
+	  -rd deck=$(PLATFORM_DIR)/drc/asap7.lydrc -rd out=$(LYING_CONTROL_DIR)/drc > /dev/null
+	@if grep -q "did not finish" $(LYING_CONTROL_DIR)/drc/summary.txt || ! grep -q "within 0.1 um" $(LYING_CONTROL_DIR)/drc/summary.txt; then \
+	  echo "lying-control: the deck did not finish"; exit 1; fi
+	@cat $(LYING_CONTROL_DIR)/drc/summary.txt
+
 # the small views that integration takes, copied into the repository
 views-commit: views
 	@mkdir -p $(COMMITTED_VIEWS_DIR)
@@ -508,7 +539,7 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(BENCH_DIR) $(BUILD_DIR)/equiv $(BUILD_DIR)/pictures \
-	  $(VIEWS_DIR) $(BUILD_DIR)/fault
+	  $(VIEWS_DIR) $(BUILD_DIR)/fault $(LYING_DIR) $(LYING_CONTROL_DIR)
 
 # continuous integration: the function checks, the flow at full size, the early sign-off of the
 # placed design and the project's own floorplan and slack checks
