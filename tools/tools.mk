@@ -28,9 +28,6 @@ tool_lint = $(GATESYN) lint --top $(TOP) --rules chip --portable --no-async --ri
 equiv_job = tools/equiv_job.sh
 equiv_run = $(EQCHECK) --config $(1)
 
-# the lying-macro trial's report, from laypnr's route logs
-lying_summary = python3 tools/lying_summary.py
-
 # four-state simulation
 SIM_THREADS ?= 4
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
