@@ -485,7 +485,7 @@ lying-trial: $(NETLIST) flow/lying/place.tcl flow/lying/route.tcl flow/lying/acc
 	done
 	PICTURE_DEF=$(LYING_DIR)/groute.def PICTURE_OUT=$(LYING_DIR)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/lying_picture.log 2>&1 || { tail -20 $(LOG_DIR)/lying_picture.log; exit 1; }
-	$(lying_summary) $(LYING_DIR) $(LOG_DIR) $(LYING_ACCESSES)
+	python3 tools/lying_summary.py $(LYING_DIR) $(LOG_DIR) $(LYING_ACCESSES)
 
 # the same rule deck over the pin edges of the 2048x39 macros of the flow's final layout, where
 # they stand: the control for the trial's markers at the pins
