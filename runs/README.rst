@@ -554,6 +554,17 @@ stage's own figures in func mode after its setup repair.
      - \-
      - \-
      - `S8 <s8.rst>`__
+   * - P3
+     - release 1.2, 87,365 cells
+     - core 535.68 x 130.41 (trial, 4:1)
+     - detailed route, stopped at pin access of the lying macros
+     - \-
+     - \-
+     - \-
+     - 1,024 gcell edges over the adjusted capacity (by 1,096 tracks), each with free tracks
+     - stopped (DRT-0073 on 184 pins); deck M4.W.5 at every drawn access
+     - 12,486 (placed, no scan swap)
+     - `P3 <p3.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
