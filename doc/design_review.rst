@@ -7,7 +7,9 @@ alone. The review worked concrete cases through the plan by reading and
 arithmetic and kept only faults it could show with a failing case (R1 to
 R12). A second review of the fixed plan added four cases (C1 to C4). The first
 routing trial then showed that no macro of the kit can lie (L1), which
-changed the floorplan and was reviewed in the same way, and a later global
+changed the floorplan and was reviewed in the same way (a third attempt at
+the lying 2048x39 macros after release 1.2, run P3, found no legal access
+either), and a later global
 route showed that two lanes stacked in one column leave too few east-west
 tracks (L2). The first full pass added a pin-access finding at the
 function-state macros (L3) and two findings of the sign-off run (V1, V2).
@@ -213,9 +215,11 @@ runs are named as in *Runs*.
    * - L1
      - high
      - The kit's SRAM macros have their signal pins on M4 along one edge,
-       under an M4 obstruction over the whole macro. A lying macro puts them
-       on a horizontal edge with no legal via access, so detailed routing
-       stops at pin access on every pin of the ten lying macros.
+       24 x 24 nm each, under an M4 obstruction over the whole macro. A
+       lying macro puts them on a horizontal edge with no legal via access,
+       so detailed routing stops at pin access on every pin of the ten lying
+       macros, and on every pin of both lying 2048x39 macros in the third
+       attempt.
      - Every macro stands with its pins facing a channel. The core height is
        set by the standing 2048x39 macro, the length by the 63% rule and the
        packing. The 4:1 outline and the lying 2048x39 macros of the
@@ -223,11 +227,21 @@ runs are named as in *Runs*.
      - In run R1 detailed routing stops with DRT-0073 on all 1,552 pins
        of the ten lying macros. In run P2 pin access finds an access point
        for every one of the 3,818 macro pins, and the floorplan and
-       placement checks pass. Run R11 routes with no DRC marker. The
-       floorplan check measures the aspect ratio (2.41:1 against 4:1) and
-       the orientation of both 2048x39 macros on every layout and fails
-       both, and the two misses stand open in the sign-off pending list
-       (floorplan_outline, floorplan_lying_macros).
+       placement checks pass. Run R11 routes with no DRC marker. The third
+       attempt, run P3, lays both 2048x39 macros along a 4:1 trial outline
+       and tries five accesses: the router's own, with its vias held in the
+       pins and with wires off the tracks, stops with DRT-0073 on all 184
+       pins; the project's via astride the macro edge and wrong-way M4 stubs
+       drawn by query break the rule deck's M4.W.5 (44 nm east-west width)
+       at every pin, the stubs also M4.AUX.3 (no bend), and the router
+       removes both and stops with DRT-0073. An M4 shape that enters a
+       24 nm pin on a horizontal edge is a rectangle at least 44 nm long,
+       so it covers the obstruction beside the pin: no legal access exists
+       in this kit (Farsund-WQS Specification, Floorplan, Pin access of
+       lying macros). The floorplan check measures the aspect ratio (2.41:1
+       against 4:1) and the orientation of both 2048x39 macros on every
+       layout and fails both, and the two misses stand open in the sign-off
+       pending list (floorplan_outline, floorplan_lying_macros).
    * - L2
      - high
      - Two lanes' entry buffers stacked in one column make a macro column

@@ -50,7 +50,10 @@ The outline misses two of the requirements' floorplan targets, and the
 sign-off pending list keeps both open. The requirements ask for a 4:1 outline
 with the two 2048x39 macros lying along the long axis. The kit's SRAM macros
 have their signal pins on M4 under an obstruction over the whole macro, so a
-turned macro has no legal pin access, and every macro stands. The core
+turned macro has no legal pin access, and every macro stands. A third
+attempt after release 1.2 (run P3) tried the router's own access and two
+of the project's own on a 4:1 trial outline and found none legal, so the
+slot below stays. The core
 height is then set by the standing 2048x39 macro (166.6 um) with its halos,
 and the 63% utilization rule sets the width, which gives 2.41:1. The chip
 floorplan must therefore provide a slot of 417.96 x 173.07 um for each

@@ -1227,7 +1227,9 @@ MY), that edge is vertical and each pin leaves by a horizontal M4 wire, the
 preferred direction of M4. Turned by 90 degrees the pins sit on a horizontal
 edge, where the wire runs along the obstruction and the via to M5 lands on
 it, so the router finds no legal access and stops at pin access on every pin
-of a lying macro. Every macro therefore stands, the register files included,
+of a lying macro. Three attempts were made (runs R1, P2 and P3), the third
+with two accesses of the project's own, and none is legal under the kit's
+rules (see Pin access of lying macros). Every macro therefore stands, the register files included,
 so that one power grid and one pin-access pattern serve all. A 4:1 outline
 tall enough for a standing 2048x39 macro would be about 690 um long and
 about 20% used.
@@ -1362,6 +1364,142 @@ of 168.75 um asks for 413.19 um, which the 0.54 um step makes 413.64 um.
 The floorplan stage still derives the width and reports it, and keeps the
 frozen 413.64 um. A netlist whose utilization drifts more than two points
 from 63% fails the floorplan check.
+
+Pin access of lying macros
+--------------------------
+
+This is the study behind the third attempt (run P3). Every signal pin of
+``fakeram7_2048x39`` (and of the kit's other SRAM macros) is a 24 x 24 nm M4
+square at the macro's pin edge, one every 1.776 um, and the macro's
+obstruction covers M1 to M4 over its whole outline, the pins included. M5 and
+above are free. The kit draws no layout for these macros, so the rule deck
+sees only the metal of the access, while the router and sign-off hold the
+access to the obstruction. Lying, a macro has its pins on a horizontal edge:
+the pin is 24 nm wide across M4's direction (east-west) and touches the
+obstruction on both sides along it.
+
+.. list-table:: Rules that bear on reaching a 24 nm M4 pin on a horizontal macro edge
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Rule (source)
+     - Value
+     - Bearing
+   * - M4 DIRECTION, PITCH, WIDTH (technology LEF)
+     - horizontal, 48 nm, 24 nm
+     - a wire into the pin from the north or south runs against M4's
+       direction
+   * - M4 LEF58_RIGHTWAYONGRIDONLY, LEF58_RECTONLY (technology LEF)
+     - right-way wires on the tracks; rectangles only
+     - a wrong-way piece is not forbidden by the LEF, but each shape is a
+       rectangle
+   * - M4 LEF58_WIDTHTABLE (technology LEF)
+     - 24, 120, 216, 312, 408 nm
+     - a 24 nm wire is allowed
+   * - M4 AREA (technology LEF)
+     - 0.002 um2
+     - an M4 shape of 24 nm width needs 84 nm of length
+   * - M4 SPACING, SPACINGTABLE, LEF58_SPACING ENDOFLINE, LEF58_EOLKEEPOUT,
+       LEF58_CORNERSPACING (technology LEF)
+     - 24 nm, 72 nm beside a shape wider than 24 nm; end of line 25 nm
+       within 40 nm; keep-out 25 nm beyond a line end; 40 nm at corners
+     - every M4 shape keeps these distances to the obstruction beside the
+       pin; a shape touching it along the macro edge breaks them
+   * - V4 LEF58_CUTCLASS, LEF58_SPACINGTABLE (technology LEF)
+     - cut Vx 24 x 24 nm; 34 nm between cuts
+     - one cut per pin fits at the 1.776 um pin pitch
+   * - V4 LEF58_ENCLOSURE (technology LEF)
+     - 11 nm on two opposite sides, 0 on the other two
+     - the M4 enclosure may run along the pin's depth (north-south), so an
+       M4 shape as wide as the cut meets it
+   * - VIA45 (technology LEF, the kit's only M4-M5 via)
+     - M4 46 x 24 nm, M5 24 x 46 nm
+     - on the pin its M4 reaches 11 nm beyond the pin on each side, into
+       the obstruction
+   * - M5 DIRECTION, PITCH, WIDTH, AREA, LEF58_SPACING ENDOFLINE,
+       LEF58_WIDTHTABLE, LEF58_RIGHTWAYONGRIDONLY, LEF58_RECTONLY
+       (technology LEF)
+     - vertical, 48 nm, 24 nm, 0.002 um2, and M4's spacing and width rules
+     - the M5 of an access leaves the pin edge north or south, M5's own
+       direction, on a track; the macro obstructs no M5
+   * - M4.W.1, M4.W.2, M4.W.3 (rule deck)
+     - north-south width at least 24 nm, at most 480 nm, no even multiple of
+       24 nm
+     - met by a 24 nm tall landing and by an 84 to 95 nm stub
+   * - M4.W.5 (rule deck)
+     - east-west width at least 44 nm
+     - every M4 shape is at least 44 nm long in M4's direction; a shape that
+       enters a 24 nm pin from the north or south is at most 24 nm wide
+       there, or overlaps the obstruction beside the pin
+   * - M4.AUX.3 (rule deck)
+     - M4 may not bend
+     - a narrow stub cannot widen into a via landing outside the macro
+   * - M4.S.1 to M4.S.5, M4.AUX.1 (rule deck)
+     - spacing 24 nm north-south, 40 nm east-west and tip to tip, parallel
+       run at least 44 nm; line ends on a 24 nm grid
+     - bear on neighbouring accesses at 1.776 um, which they meet
+   * - V4.W.1, V4.S.1-2-3, V4.M4.EN.1, V4.AUX.1, V4.M5.AUX.2 (rule deck)
+     - cut 24 nm, 33 nm apart, 11 nm M4 enclosure on two opposite sides,
+       inside M4 and M5, as wide as M5 across it
+     - met by the project's via and by the kit's via outside the macro
+   * - M5.W.1, M5.W.5, M5.S.1 to M5.S.5 (rule deck)
+     - as M4, turned
+     - M5 leaves each access to the north or south, its own direction
+
+Together, M4.W.5 and M4.AUX.3 of the rule deck, with the LEF's obstruction,
+decide the question. Any M4 shape that overlaps the inside of a 24 nm pin on
+a horizontal edge is a rectangle at least 44 nm long east-west, so it covers
+10 nm or more of the obstruction on at least one side of the pin inside the
+macro. A shape that only touches the pin's outer side at the macro edge
+touches the obstruction on both sides of the pin as well, at no distance
+against the 24 to 72 nm that the LEF asks, and meets the pin along a line
+only. No candidate below is legal.
+
+.. list-table:: Candidate accesses to the pins of a lying macro
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Candidate
+     - Rule that decides
+     - Run
+   * - the router's own access (the kit's VIA45 on the pin, or a planar M4
+       wire)
+     - VIA45's M4 lies 11 nm into the obstruction on each side; a planar
+       wire from the north or south is 24 nm wide (M4.W.5)
+     - R1, P2 and P3 (``router``): no access point on any pin (DRT-0073)
+   * - the router's options: vias held inside the pins on M4 and M5; wires
+       free to leave the tracks
+     - as above: VIA45 does not fit inside a 24 nm pin
+     - P3 (``via_in_pin``, ``off_track``): DRT-0073 on every pin
+   * - the project's via ``VIA45_EDGE_S`` or ``_N``: the kit's V4 cut
+       astride the macro edge, M4 24 x 95 nm inside the pin's width and
+       outside the macro, the kit's M5 landing
+     - meets the LEF (enclosure 11 nm along the pin, area 2,280 nm2,
+       nothing over the obstruction) but breaks M4.W.5, 24 nm against
+       44 nm, at both long edges of every access
+     - P3 (``edge``): the deck leaves 184 M4.W.5 markers at each lying
+       macro's 92 pins; the router counts the accesses among its
+       violations (186 NS Metal on M4 in its first pass), removes them at
+       the end and stops with DRT-0073 on all 184 pins
+   * - a wrong-way M4 stub drawn by query from each pin's middle 120 nm out
+       of the macro to the kit's VIA45
+     - the stub is 24 nm wide (M4.W.5), and its join with the via's 46 nm
+       landing bends M4 (M4.AUX.3); a stub 44 nm wide would cover the
+       obstruction beside the pin
+     - P3 (``stub``): 184 M4.W.5 and 184 M4.AUX.3 markers at each lying
+       macro's pins; the router stops as with ``edge``
+   * - an M4 landing outside the macro, flush with its edge, touching the
+       pin's outer side
+     - touches the obstruction beside the pin at no distance (SPACING,
+       SPACINGTABLE), and meets the pin along a line
+     - not drawn: illegal by the LEF alone
+
+The two drawn candidates are in ``flow/lying`` and ``make lying-trial`` runs
+all five on one placement. The same deck over the pin edges of the standing
+2048x39 macros of release 1.2 (``make lying-control``, run P3) leaves no
+M4.W.5 or M4.AUX.3 marker off the windows' borders, so these two rules are
+met wherever the router reaches a standing pin. It does leave other markers
+there that the sign-off's rule check does not count (P3).
 
 Regions
 -------
