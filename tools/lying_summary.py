@@ -1,14 +1,5 @@
-"""Summary of the trial of lying 2048x39 macros (make lying-trial).
-
-Reads, for each candidate access, the trial's result file, laypnr's log of the route (its
-violation counts and its DRT-0073 line with the count of pins without access) and the rule
-deck's window summary, and writes one report. The trial passes only if every pin of the
-lying macros has an access point, the router stops with no violation, the deck leaves no
-marker within 0.1 um of a pin or its access via in the windows over the pin edges, and LVS passes on the routed
-layout; the script exits 1 otherwise, or if an input is missing or cannot be read.
-
-usage: lying_summary.py LYING_DIR LOG_DIR ACCESS...
-"""
+# summary of the lying-macro trial from laypnr's route logs; exits 1 unless every pin is reached
+# usage: lying_summary.py LYING_DIR LOG_DIR ACCESS...
 import os
 import re
 import sys

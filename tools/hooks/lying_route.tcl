@@ -1,6 +1,4 @@
-# detailed routing of the lying-macro trial (flow/lying/route.tcl): without timing, since the
-# trial reads no constraints, and for the off_track candidate with wires free to leave the
-# tracks for the pins
+# the trial reads no constraints, so it routes without timing; off_track lets wires leave the tracks
 set extra {-no_timing}
 if {$::access eq "off_track"} {
     lappend extra -spread_off_track
