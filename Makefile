@@ -469,9 +469,7 @@ collars-fault: $(PNR_DIR)/final.def
 	  echo "collars-fault: the collar check passed the moved cell"; exit 1; fi
 	@grep '^FAIL' $(FAULT_DIR)/check_collars.txt || { echo "collars-fault: the check stopped without a verdict"; exit 1; }
 
-# trial of the lying 2048x39 macros on a 4:1 outline: one placement, then each candidate access
-# to their pins through detailed routing, and the rule deck over their pin edges (Farsund-WQS
-# Specification, Floorplan, "Pin access of lying macros"); exits 1 unless every pin is reached
+# lying 2048x39 macros on a 4:1 trial outline, one route a candidate pin access
 LYING_DIR := $(BUILD_DIR)/lying
 LYING_ACCESSES := router via_in_pin off_track edge stub
 lying-trial: $(NETLIST) flow/lying/place.tcl flow/lying/route.tcl flow/lying/access.tcl flow/lying/pdn.tcl \
@@ -487,8 +485,7 @@ lying-trial: $(NETLIST) flow/lying/place.tcl flow/lying/route.tcl flow/lying/acc
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/lying_picture.log 2>&1 || { tail -20 $(LOG_DIR)/lying_picture.log; exit 1; }
 	python3 tools/lying_summary.py $(LYING_DIR) $(LOG_DIR) $(LYING_ACCESSES)
 
-# the same rule deck over the pin edges of the 2048x39 macros of the flow's final layout, where
-# they stand: the control for the trial's markers at the pins
+# the same rule deck over the standing 2048x39 macros' pin edges of the final layout
 LYING_CONTROL_DIR := $(BUILD_DIR)/lying_control
 lying-control: $(PNR_DIR)/final.odb flow/lying/control.tcl flow/lying/window_drc.py
 	@rm -rf $(LYING_CONTROL_DIR) && mkdir -p $(LYING_CONTROL_DIR) $(LOG_DIR)

@@ -1,13 +1,3 @@
-# Draws the way into each signal pin of a lying macro (one whose M4 pins lie on a horizontal
-# edge) as the net's own wire, before detailed routing. Two styles, the candidates of the
-# pin access study (Farsund-WQS Specification, Floorplan, "Pin access of lying macros"):
-#   stub  a wrong-way M4 stub, as wide as the pin, from the pin's middle out of the macro to
-#         the kit's M4-M5 via, whose M4 landing lies clear of the macro's obstruction
-#   edge  the project's vias VIA45_EDGE_S and _N (flow/lying/via_edge.lef): its cut straddles the macro
-#         edge, its M4 lies within the pin's width inside the macro and runs on outside it
-# The router then routes each net on from the M5 end of the drawn wire. The shapes are
-# judged by the kit's rule deck in windows over the pin edges (make lying-trial).
-
 proc lying_macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -21,7 +11,7 @@ proc lying_macros {} {
     return $found
 }
 
-# the pin shape of an instance terminal on M4, in the die's coordinates
+# pin shape on M4, die coordinates
 proc pin_box_m4 {iterm} {
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
@@ -36,8 +26,8 @@ proc pin_box_m4 {iterm} {
     return {}
 }
 
-# draws the access of every signal pin of the given lying macros; returns the count and keeps
-# the middle of each access via in ::lying_access_vias (dbu)
+# access wires into the pins of lying macros, style stub or edge
+# The middle of each access via is kept in ::lying_access_vias for the rule deck's count.
 proc draw_lying_access {macros style {reach 0.120} {tail 0.300}} {
     set tech [ord::get_db_tech]
     set m4 [$tech findLayer M4]
@@ -47,7 +37,7 @@ proc draw_lying_access {macros style {reach 0.120} {tail 0.300}} {
     if {$style eq "edge" && [dict get $edge_vias -1] eq "NULL"} {
         error "access: VIA45_EDGE_S is not defined; read flow/lying/via_edge.lef first"
     }
-    # pins by net: an encoder rewrites a net's whole wire, so each net is drawn in one go
+    # A wire encoder rewrites the net's whole wire, so all pins of a net are drawn in one go.
     set by_net [dict create]
     foreach inst $macros {
         foreach iterm [$inst getITerms] {
@@ -72,7 +62,7 @@ proc draw_lying_access {macros style {reach 0.120} {tail 0.300}} {
             if {$pin eq {}} { error "access: [$inst getName]/[[$iterm getMTerm] getName] has no M4 shape" }
             lassign $pin x0 y0 x1 y1
             set xc [expr {($x0 + $x1) / 2}]
-            # the pin lies on the south edge (pins face south) or the north edge
+            # pin edge
             if {$y0 == [$box yMin]} {
                 set dir -1
                 set edge $y0
@@ -83,7 +73,7 @@ proc draw_lying_access {macros style {reach 0.120} {tail 0.300}} {
                 error "access: [$inst getName]/[[$iterm getMTerm] getName] is on no horizontal edge"
             }
             if {$style eq "stub"} {
-                # M4 from the pin's middle out to the via, then M5 on out
+                # wrong-way M4 stub, kit via, M5
                 set yc [expr {($y0 + $y1) / 2}]
                 set yv [expr {$edge + $dir * [dbu $reach]}]
                 set ye [expr {$yv + $dir * [dbu $tail]}]
@@ -94,7 +84,8 @@ proc draw_lying_access {macros style {reach 0.120} {tail 0.300}} {
                 $encoder addPoint $xc $ye
                 lappend ::lying_access_vias [list $xc $yv]
             } else {
-                # the cut's middle 1 nm inside the edge: its M4 ends flush with the pin's inner side
+                # The cut's middle sits 1 nm inside the edge, so the via's M4 ends flush
+                # with the pin's inner side and stays off the obstruction.
                 set yv [expr {$edge - $dir * [dbu 0.001]}]
                 set ye [expr {$yv + $dir * [dbu $tail]}]
                 $encoder newPath $m4 ROUTED

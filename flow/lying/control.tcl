@@ -1,7 +1,3 @@
-# Control for the trial of lying macros (make lying-control): the kit's rule deck in windows
-# over the pin edges of the 2048x39 macros of the flow's final layout, where they stand, with
-# the markers within 0.1 um of a pin's middle counted apart. It tells which of the deck's
-# markers at the pins the standing access of the released floorplan already has.
 source flow/settings.tcl
 source flow/query.tcl
 source flow/lying/access.tcl
@@ -9,6 +5,7 @@ set out_dir $::env(LYING_CONTROL_DIR)
 file mkdir $out_dir
 read_db $::env(PNR_DIR)/final.odb
 
+# windows over the pin edges of the standing 2048x39 macros
 set windows [open $out_dir/windows.txt w]
 set points [open $out_dir/pins.txt w]
 foreach inst [[ord::get_db_block] getInsts] {

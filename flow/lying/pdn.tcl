@@ -1,7 +1,3 @@
-# Power grid of the lying-macro trial: the flow's grids for the core, the standing macros and
-# the register files, and one for the lying 2048x39 macros. Turned, their M4 supply bars run
-# north to south: M6 straps cross them, stacked vias join M4 to M6, and M7 straps carry the
-# supplies up to the core's M8 straps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -35,6 +31,8 @@ add_straps regfile M5_regfile
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch $cut_pitch(V6)
 
+# A lying macro's M4 supply bars run north to south, so M6 straps cross them and M7 straps
+# carry the supplies up to the core's M8.
 define_pdn_grid -name lying -macro -orient {R90 R270 MXR90 MYR90} -cells {fakeram7_2048x39} -halo 0 -voltage_domains CORE
 add_pdn_stripe -grid lying -layer M6 -width 0.288 -spacing 0.288 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid lying -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.16

@@ -1,9 +1,3 @@
-# Trial of lying 2048x39 macros on a 4:1 outline, first part: floorplan, power grid,
-# placement and global route of the synthesized netlist (make lying-trial). The trial asks
-# one question, whether the pins of a lying macro can be reached (Farsund-WQS Specification,
-# Floorplan, "Pin access of lying macros"); it is not a layout of the design. It leaves out
-# scan, the clock tree, timing and every repair, and its outline is a first guess: the core
-# area of release 1.2 (413.64 x 168.75 um) at a die aspect of 4:1.
 source flow/settings.tcl
 source flow/query.tcl
 source flow/lying/access.tcl
@@ -19,8 +13,8 @@ source flow/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design $top
 
-# outline: core area A of release 1.2, die aspect 4:1 with the core margin m on each side,
-# (Wc + 2m) = 4 (Hc + 2m) and Wc Hc = A, so 4 Hc^2 + 6 m Hc - A = 0
+# The trial keeps the core area of release 1.2 and makes the die 4:1:
+# (Wc + 2m) = 4 (Hc + 2m) and Wc Hc = A give 4 Hc^2 + 6 m Hc - A = 0.
 set area [expr {413.64 * 168.75}]
 set m $core_margin
 set core_height [expr {(-6 * $m + sqrt(36 * $m * $m + 16 * $area)) / 8}]
@@ -47,10 +41,8 @@ proc height_of {inst} {
     microns [[$inst getMaster] getHeight]
 }
 
-# places a macro with its lower-left corner at x y of the core and moves it by less than a
-# track, as the flow's floorplan stage does: a standing macro's pins onto the M4 tracks (and a
-# register file of hard_channel_masters onto the M5 and M3 grid beside its pin edge), a lying
-# macro's pins onto the M5 tracks
+# Standing pins go onto the M4 tracks and lying pins onto the M5 tracks, as in the
+# floorplan stage.
 proc place_at {inst x y orient} {
     global core_margin hard_channel_masters
     $inst setOrient $orient
@@ -97,8 +89,7 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# north edge: columns of facing pairs, each member a stack from the top down; the west
-# member turns its pins east (MY), the east member west (R0), across a channel
+# standing macros: facing pairs along the north edge
 set columns {}
 set sq [role_insts $roles sq_ctx]
 set st [role_insts $roles staging]
@@ -140,7 +131,7 @@ foreach column $columns {
 }
 puts [format "trial: standing macros end %.2f um into the core" $x]
 
-# south edge: both 2048x39 macros lying along the long axis, pins to the north (R270)
+# 2048x39 macros lying on the south edge, pins north
 set xid [role_insts $roles xid]
 set length [height_of [lindex $xid 0]]
 set x [expr {$core_width - 2 * $length - $gap - $halo_closed}]
@@ -155,19 +146,18 @@ foreach inst $xid {
         [$inst getOrient] [pin_edge $inst]]
 }
 
-# pins on the edges by the layers of the plan
+# ports
 place_pins -hor_layers $pin_layer(west) -ver_layers $pin_layer(north)
 
-# rows, taps and halos
+# taps and keep-outs
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_closed -halo_width_y $halo_closed
 source flow/keepouts.tcl
 
-# power grid: that of the flow, with a grid of its own for the lying macros, whose M4 supply
-# bars now run north to south: M6 straps cross them and stacked vias join the two
+# power grid
 source flow/lying/pdn.tcl
 
-# placement and global route, without timing
+# placement and global route, no timing
 global_placement -density $place_density
 detailed_placement
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment

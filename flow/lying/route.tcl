@@ -1,14 +1,3 @@
-# Trial of lying 2048x39 macros, second part: one candidate access to their pins, then
-# detailed routing of the whole design (make lying-trial). LYING_ACCESS names the candidate
-# (Farsund-WQS Specification, Floorplan, "Pin access of lying macros"):
-#   router      the router's own access, as in every earlier attempt
-#   via_in_pin  the router's own access, with its vias held inside the pins on M4 and M5
-#   off_track   the router's own access, with wires free to leave the tracks for the pins
-#   edge        the project's vias VIA45_EDGE_S and _N, drawn by query (flow/lying/access.tcl)
-#   stub        wrong-way M4 stubs to the kit's via, drawn by query
-# The step writes the drawn access (drawn.def) and the routed design (route.def) with the
-# router's violations (route_drc.rpt); a stop of the router is written to result.txt and ends
-# the step with an error.
 source flow/settings.tcl
 source flow/query.tcl
 source flow/lying/access.tcl
@@ -23,9 +12,7 @@ set result [open $out_dir/result.txt w]
 puts $result "access: $access"
 puts $result "lying macros: [llength $macros] ([join [lmap inst $macros {plain_name $inst}] {, }])"
 
-# the drawn access alone, as a GDS, judged by the kit's rule deck in a window over each lying
-# macro's pin edge: the macro's length and 1 um into the macro and out of it; markers within
-# 0.1 um of a pin's middle or of its access via are counted apart
+# rule deck on the drawn access, one window a pin edge
 proc judge_drawn_access {macros out_dir} {
     global top gds_allow_empty
     set platform $::env(PLATFORM_DIR)
@@ -57,7 +44,7 @@ proc judge_drawn_access {macros out_dir} {
         puts $points [format "%.4f %.4f" [microns $x] [microns $y]]
     }
     close $points
-    # the deck's markers are the finding; a deck that does not finish stops the step
+    # markers are the finding, so only a deck that did not finish stops the step
     if {[catch {exec klayout -b -r flow/lying/window_drc.py -rd gds=$out_dir/drawn.gds -rd top=$top \
             -rd windows=$out_dir/windows.txt -rd points=$out_dir/pins.txt -rd deck=$platform/drc/asap7.lydrc -rd out=$out_dir/drc} message]} {
         if {![file exists $out_dir/drc/summary.txt] || [string match "*did not finish*" [exec cat $out_dir/drc/summary.txt]]} {
@@ -67,8 +54,7 @@ proc judge_drawn_access {macros out_dir} {
     puts [exec cat $out_dir/drc/summary.txt]
 }
 
-# options of the route; the router's own, the off_track candidate's among them, are added by
-# the hook lying_route
+# candidate access
 set options {}
 switch $access {
     router - off_track {}
@@ -82,7 +68,7 @@ switch $access {
     default { error "unknown access $access" }
 }
 
-# The router's verdict, a stop included, goes to result.txt before the step ends.
+# route, a stop recorded before the step ends
 set route_options [concat $options [list -output_drc $out_dir/route_drc.rpt]]
 set failed [catch {
     if {![hook lying_route]} {
@@ -96,8 +82,7 @@ if {$failed} {
 }
 write_def $out_dir/route.def
 
-# what the router left at the lying macros' pins: each pin's net and whether its wire reaches
-# the pin's shape
+# pins that the routed M4 reaches
 set reached 0
 set missed {}
 foreach inst $macros {

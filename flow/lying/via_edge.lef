@@ -1,10 +1,6 @@
-# The project's own M4-M5 vias for the pins of lying macros, read by read_rule_lef; no kit
-# file is changed. Each is the kit's single V4 cut (CUTCLASS Vx, 24 x 24 nm) with the kit's
-# M5 landing (VIA45), and an M4 shape as wide as the cut (24 nm, the width of a macro pin)
-# that encloses the cut by 11 nm on its two sides across the edge (LEF58_ENCLOSURE of V4:
-# 0.011 on two opposite sides) and runs on outside the macro to the M4 minimum area
-# (AREA 0.002: 24 x 95 nm). VIA45_EDGE_S is for pins on a macro's south edge (the M4 runs on
-# to the south), VIA45_EDGE_N for the north edge.
+# The kit's V4 cut with the kit's M5 landing and an M4 shape as wide as the cut: it encloses
+# the cut by 11 nm along the pin's depth, as the LEF's V4 enclosure allows, and runs on
+# outside the macro to the M4 minimum area. _S is for pins on a south edge, _N a north one.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

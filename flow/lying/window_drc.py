@@ -1,16 +1,5 @@
-# Clips windows out of a layout's GDS, flattens them and runs the kit's KLayout rule deck on
-# each, for the pin edges of lying macros (make lying-trial). Inputs come as -rd options:
-#   gds      the streamed layout
-#   top      its top cell
-#   windows  a file with one window a line: NAME XMIN YMIN XMAX YMAX (um)
-#   deck     the kit's deck (the platform's asap7.lydrc)
-#   out      folder for the clipped layouts, the deck's reports and summary.txt
-#   points   (optional) a file of points, X Y in um a line, such as the middles of the pins and
-#            of their access vias: each window's markers are then also counted apart for those
-#            within 0.1 um of one
-# The deck runs once a window; summary.txt lists each window's markers by rule, those within
-# 0.05 um of the window's border apart (clipping cuts shapes there), and the
-# script exits 1 if the deck left any marker, or a window could not be clipped or read.
+# inputs come as -rd options: gds, top, deck, out, windows (NAME XMIN YMIN XMAX YMAX in um a
+# line) and, optional, points (X Y in um a line), whose nearby markers are counted apart
 import os
 import re
 import subprocess
@@ -41,7 +30,6 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
 
 
 def marker_box(value):
-    """The box of a marker's coordinates, in um."""
     numbers = [float(v) for v in NUMBER.findall(value)]
     if len(numbers) < 4:
         sys.exit(f"window_drc: a marker without coordinates: {value}")
@@ -50,13 +38,12 @@ def marker_box(value):
 
 
 def near_pin(box):
-    """True if the marker's box comes within 0.1 um of one of the points."""
     x0, y0, x1, y1 = box[0] - 0.1, box[1] - 0.1, box[2] + 0.1, box[3] + 0.1
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x, y in pins)
 
 
+# clipping cuts shapes at the window's border, so markers there are counted apart
 def on_border(box, window):
-    """True if the marker lies within 0.05 um of the window's border, where clipping cuts shapes."""
     return (box[0] - window[0] < 0.05 or box[1] - window[1] < 0.05
             or window[2] - box[2] < 0.05 or window[3] - box[3] < 0.05)
 
