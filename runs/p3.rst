@@ -15,8 +15,9 @@ by S8). The figures below are those of the runs at commit 1653fe8 on
 at 4 threads, since the thread count is part of each stage's input digest,
 and the final DEF came out the same as R23's and S8's (sha256 prefix
 b105d30bc1207c6a079a); a rebuild at 8 threads just before gave the same.
-Earlier runs of the trial's scripts during the work gave the same summary,
-digit for digit.
+Earlier runs of the trial's scripts during the work, and a run of both at
+commit ea13c8e, whose scripts differ only in their comments, gave the same
+summaries, digit for digit.
 
 Trial floorplan
 ===============
