@@ -21,6 +21,10 @@ def main():
     for access in accesses:
         result = read(os.path.join(lying_dir, access, "result.txt"))
         log = read(os.path.join(log_dir, f"lying_{access}.log"))
+        start = log.find("lying trial: detailed_route")
+        if start < 0:
+            sys.exit(f"lying summary: no route found in the log of {access}")
+        log = log[start:]
         out.append(f"== {access}")
         out.extend("  " + line for line in result.strip().splitlines())
         counts = re.findall(r"Number of violations = (\d+)", log)
@@ -40,6 +44,17 @@ def main():
         elif "detailed_route stopped" in result:
             out.append("  router stop: not parsed from the log")
             passed = False
+        if access in ("edge", "stub"):
+            check = read(os.path.join(lying_dir, access, "drawn_check.rpt"))
+            kinds = {}
+            for kind in re.findall(r"^violation type: (.+)$", check, re.M):
+                kinds[kind.strip()] = kinds.get(kind.strip(), 0) + 1
+            if not kinds:
+                sys.exit(f"lying summary: no violation parsed from the router's check of {access}")
+            listed = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+            out.append(f"  router's check of the drawn access, no detailed wire yet: {listed}")
+            if any(kind not in ("Open", "DeadEnd") for kind in kinds):
+                passed = False
         summary_path = os.path.join(lying_dir, access, "drc", "summary.txt")
         if access in ("edge", "stub"):
             summary = read(summary_path).strip()
