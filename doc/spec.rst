@@ -1391,8 +1391,10 @@ obstruction on both sides along it.
        direction
    * - M4 LEF58_RIGHTWAYONGRIDONLY, LEF58_RECTONLY (technology LEF)
      - right-way wires on the tracks; rectangles only
-     - a wrong-way piece is not forbidden by the LEF, but each shape is a
-       rectangle
+     - the router's check reads the first as forbidding an M4 shape that
+       runs north-south off the tracks too, and the second forbids M4 that
+       bends, such as a stub joined to a landing or a landing joined to the
+       pin
    * - M4 LEF58_WIDTHTABLE (technology LEF)
      - 24, 120, 216, 312, 408 nm
      - a 24 nm wire is allowed
@@ -1401,8 +1403,9 @@ obstruction on both sides along it.
      - an M4 shape of 24 nm width needs 84 nm of length
    * - M4 SPACING, SPACINGTABLE, LEF58_SPACING ENDOFLINE, LEF58_EOLKEEPOUT,
        LEF58_CORNERSPACING (technology LEF)
-     - 24 nm, 72 nm beside a shape wider than 24 nm; end of line 25 nm
-       within 40 nm; keep-out 25 nm beyond a line end; 40 nm at corners
+     - 24 nm, 72 nm beside a shape wider than 24 nm; 24 nm at a line end
+       narrower than 25 nm, within 40 nm; keep-out 25 nm beyond a line end;
+       40 nm at corners
      - every M4 shape keeps these distances to the obstruction beside the
        pin; a shape touching it along the macro edge breaks them
    * - V4 LEF58_CUTCLASS, LEF58_SPACINGTABLE (technology LEF)
@@ -1412,7 +1415,8 @@ obstruction on both sides along it.
      - 11 nm on two opposite sides, 0 on the other two
      - the M4 enclosure may run along the pin's depth (north-south), so an
        M4 shape as wide as the cut meets it
-   * - VIA45 (technology LEF, the kit's only M4-M5 via)
+   * - VIA45 (technology LEF, the kit's only single-cut M4-M5 via; its
+       other, M5_M4widePWR0p864, makes 216 nm cuts for power)
      - M4 46 x 24 nm, M5 24 x 46 nm
      - on the pin its M4 reaches 11 nm beyond the pin on each side, into
        the obstruction
@@ -1441,13 +1445,15 @@ obstruction on both sides along it.
    * - V4.W.1, V4.S.1-2-3, V4.M4.EN.1, V4.AUX.1, V4.M5.AUX.2 (rule deck)
      - cut 24 nm, 33 nm apart, 11 nm M4 enclosure on two opposite sides,
        inside M4 and M5, as wide as M5 across it
-     - met by the project's via and by the kit's via outside the macro
+     - met by the project's via and by the kit's via outside the macro;
+       the LEF's enclosure, which the router applies, is the one that binds
    * - M5.W.1, M5.W.5, M5.S.1 to M5.S.5 (rule deck)
      - as M4, turned
      - M5 leaves each access to the north or south, its own direction
 
 Together, M4.W.5 and M4.AUX.3 of the rule deck, with the LEF's obstruction,
-decide the question. Any M4 shape that overlaps the inside of a 24 nm pin on
+decide the question, and the router's own check adds LEF58_RIGHTWAYONGRIDONLY
+and LEF58_RECTONLY. Any M4 shape that overlaps the inside of a 24 nm pin on
 a horizontal edge is a rectangle at least 44 nm long east-west, so it covers
 10 nm or more of the obstruction on at least one side of the pin inside the
 macro. A shape that only touches the pin's outer side at the macro edge
@@ -1474,24 +1480,28 @@ only. No candidate below is legal.
    * - the project's via ``VIA45_EDGE_S`` or ``_N``: the kit's V4 cut
        astride the macro edge, M4 24 x 95 nm inside the pin's width and
        outside the macro, the kit's M5 landing
-     - meets the LEF (enclosure 11 nm along the pin, area 2,280 nm2,
-       nothing over the obstruction) but breaks M4.W.5, 24 nm against
-       44 nm, at both long edges of every access
+     - meets the LEF's enclosure (11 nm along the pin) and area (2,280 nm2)
+       and stays off the obstruction, but breaks M4.W.5, 24 nm against
+       44 nm, at both long edges of every access, and the router reads its
+       north-south M4 as off the tracks (LEF58_RIGHTWAYONGRIDONLY)
      - P3 (``edge``): the deck leaves 184 M4.W.5 markers at each lying
-       macro's 92 pins; the router counts the accesses among its
-       violations (186 NS Metal on M4 in its first pass), removes them at
-       the end and stops with DRT-0073 on all 184 pins
+       macro's 92 pins; the router's check of the drawn accesses gives 184
+       RightWayOnGridOnly markers; routing from them, it counts them among
+       its violations (186 NS Metal on M4 in its first pass), removes them
+       at the end and stops with DRT-0073 on all 184 pins
    * - a wrong-way M4 stub drawn by query from each pin's middle 120 nm out
        of the macro to the kit's VIA45
      - the stub is 24 nm wide (M4.W.5), and its join with the via's 46 nm
        landing bends M4 (M4.AUX.3); a stub 44 nm wide would cover the
        obstruction beside the pin
      - P3 (``stub``): 184 M4.W.5 and 184 M4.AUX.3 markers at each lying
-       macro's pins; the router stops as with ``edge``
+       macro's pins; the router's check gives 368 RightWayOnGridOnly and
+       184 Rect Only markers, and the router stops as with ``edge``
    * - an M4 landing outside the macro, flush with its edge, touching the
        pin's outer side
      - touches the obstruction beside the pin at no distance (SPACING,
-       SPACINGTABLE), and meets the pin along a line
+       SPACINGTABLE), meets the pin along a line, and forms a T with it
+       (LEF58_RECTONLY)
      - not drawn: illegal by the LEF alone
 
 The two drawn candidates are in ``flow/lying`` and ``make lying-trial`` runs

@@ -81,7 +81,8 @@ routing, as the net's own wire (``flow/lying/access.tcl``):
 - ``stub``: a wrong-way M4 wire as wide as the pin from the pin's middle
   0.12 um out of the macro, the kit's VIA45 there, then M5 for 0.3 um.
 
-The drawn access alone was streamed to GDS and the kit's KLayout rule deck
+Before routing, the router's own check ran over the drawn accesses, with
+the nets still unrouted. The drawn access alone was also streamed to GDS and the kit's KLayout rule deck
 run on a flat window over each lying macro's pin edge, the macro's length
 and 1 um on each side of the edge. Markers within 0.1 um of a pin's middle or
 of its access via, and markers within 0.05 um of the window's border, where
@@ -105,7 +106,10 @@ clipping cuts shapes, are counted apart.
      - the same: DRT-0073 on all 184 pins
      - \-
    * - edge
-     - takes the drawn accesses as the nets' start and routes the whole
+     - checks the drawn accesses: 184 RightWayOnGridOnly markers, one at
+       each access's north-south M4, besides the opens and dead ends of the
+       unrouted nets (91,666 and 368). It then takes the drawn accesses as
+       the nets' start and routes the whole
        design through seven passes (9,991 violations after the first, 238
        after the seventh); the first pass counts 186 NS Metal violations
        on M4, against 184 drawn accesses. At the end it removes the drawn
@@ -115,9 +119,12 @@ clipping cuts shapes, are counted apart.
        shape); the rest are the trial grid's V7.M8.AUX.2 (390, 384) and
        V5.M6.AUX.2 (6, 0), of which 66 and 64 lie on the window's border
    * - stub
-     - the same: seven passes (9,993 violations after the first, 68 after
-       the seventh), 188 NS Metal violations on M4 in the first pass, then
-       DRT-0073 on all 184 pins
+     - checks the drawn accesses: 368 RightWayOnGridOnly (one on the stub, one on the
+       via's landing, which lies off the M4 tracks) and 184 Rect Only
+       (the join of stub and landing), besides 91,666 opens and 552 dead
+       ends. Then the same as ``edge``: seven passes (9,993 violations after
+       the first, 68 after the seventh), 188 NS Metal violations on M4 in
+       the first pass, then DRT-0073 on all 184 pins
      - 764 and 752 markers; at the pins and access vias 368 and 368, M4.W.5
        184 (the 24 nm stub) and M4.AUX.3 184 (the stub's join with the
        via's landing); the rest as with ``edge``
