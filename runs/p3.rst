@@ -6,18 +6,19 @@ P3 is the third attempt to reach the pins of a lying ``fakeram7_2048x39``,
 after R1 (ten macros turned) and P2 (one moderation bank turned). The study
 that chose its candidates, with every rule that bears on them, is in the
 Farsund-WQS Specification (Floorplan, Pin access of lying macros). The trial
-is ``make lying-trial PNR_THREADS=8`` on the synthesized netlist of release
+is ``make lying-trial`` on the synthesized netlist of release
 1.2 (the RTL of release 1.1, unchanged), and its control is
 ``make lying-control`` on the final layout of release 1.2 (R23, as rebuilt
-by S8). The figures below are those of the runs at commit 1653fe8 on
-2026-12-27: the trial from 05:22:31 to 05:25:59 UTC, the control from
-05:25:59 to 05:42:01 UTC. The control's make call rebuilt the layout first,
-at 4 threads, since the thread count is part of each stage's input digest,
-and the final DEF came out the same as R23's and S8's (sha256 prefix
-b105d30bc1207c6a079a); a rebuild at 8 threads just before gave the same.
-Earlier runs of the trial's scripts during the work, and a run of both at
-commit ea13c8e, whose scripts differ only in their comments, gave the same
-summaries, digit for digit.
+by S8). The figures below are those of the trial at commit b6a30cd, from
+05:57:44 to 06:02:02 UTC on 2026-12-27 at 4 threads, and of the control at
+commit 1653fe8, from 05:25:59 to 05:42:01 UTC. The control's make call
+rebuilt the layout first, at 4 threads, since the thread count is part of
+each stage's input digest, and the final DEF came out the same as R23's and
+S8's (sha256 prefix b105d30bc1207c6a079a); a rebuild at 8 threads just
+before gave the same. The trial at commits 1653fe8 and ea13c8e (8 threads)
+gave the same summary apart from the router's check of the drawn
+accesses, which it did not yet run, and the control at ea13c8e gave the
+same summary too.
 
 Trial floorplan
 ===============
