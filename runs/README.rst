@@ -565,6 +565,17 @@ stage's own figures in func mode after its setup repair.
      - stopped (DRT-0073 on 184 pins); deck M4.W.5 at every drawn access
      - 12,486 (placed, no scan swap)
      - `P3 <p3.rst>`__
+   * - S9
+     - R23 rebuilt from commit 57c2ea0
+     - core 413.64 x 168.75
+     - whole sign-off of main after release 1.2, SIGNOFF PASS
+     - func and bist +2.0 at SS, +144.4 at TT
+     - 0
+     - +9.6 (SS +30.1, shift at SS +3.8)
+     - \-
+     - deck: pass
+     - 16,456
+     - `S9 <s9.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
