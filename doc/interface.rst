@@ -1072,7 +1072,8 @@ requests after it apply to the new value.
        software writes it with enable 0, waits until its reads have been
        delivered, and writes the new context.
    * - CQ context
-     - Every field takes the written value. Software writes a CQ only while
+     - Every field takes the written value, with head and tail masked to
+       the ring size. Software writes a CQ only while
        its SQ is disabled and no completion of the pair is outstanding.
    * - Function state A
      - The write takes one slot of the function-state side stream, ahead of

@@ -133,6 +133,8 @@ module cq_ctx_bank (
   wire queue_full;
   wire slot_ok;
   wire [15:0] head_new;
+  wire [15:0] written_mask;
+  wire [127:0] written_row;
   reg [127:0] merged;
   reg merged_write;
 
@@ -148,6 +150,14 @@ module cq_ctx_bank (
     end
   endgenerate
 
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_written_mask
+      assign written_mask[i] = (cfg_wdata[100:96] > i);
+    end
+  endgenerate
+
+  assign written_row = {12'd0, cfg_wdata[115:96], cfg_wdata[95:80] & written_mask, cfg_wdata[79:64] & written_mask, cfg_wdata[63:4], 4'd0};
+
   assign tail_next = (tail + 16'd1) & index_mask;
   assign queue_full = (tail_next == head);
   assign slot_ok = current[101] & ~current[103] & ~queue_full;
@@ -161,7 +171,7 @@ module cq_ctx_bank (
         merged[101] = 1'b0;
       end
       CFG_WRITE: begin
-        merged = {12'd0, cfg_wdata[115:4], 4'd0};
+        merged = written_row;
       end
       ALLOC: begin
         if (slot_ok) begin
