@@ -1129,7 +1129,10 @@ doorbell link has taken the first beat of a pair, it takes the second, and it
 then holds ``db_ready`` low until quiesce is cleared or the core is reset.
 Grants and deliveries already started complete. ``STATUS.idle`` sets when
 the conditions that the Farsund-WQS Specification lists (section Reset of one
-domain alone) all hold, including the return of every exchange ID.
+domain alone) all hold, including the return of every exchange ID and the
+timer interrupt of every moderation word with a pending count and a nonzero
+timer threshold. It can therefore follow the last completion by up to the
+latest time of the timer interrupt window (Moderation word).
 
 
 Partition interfaces

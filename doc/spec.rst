@@ -295,11 +295,16 @@ Idle requires all of the following while ``CONTROL.quiesce`` is set:
 - every entry buffer empty and the delivery link idle
 - every staging memory empty and no AW, W or B outstanding
 - no moderation request, error interrupt or interrupt message waiting
+- no moderation word with a pending count and a nonzero timer threshold, so
+  every timer interrupt due for the completions posted has been sent
 - every exchange ID returned
 
-Completions held back by a moderation threshold do not count against idle,
-because a count threshold alone may never fire. The sweep clears their
-counts, so no interrupt is sent for them after the reset.
+The timer sweep keeps running under quiesce, so idle follows the last
+completion by at most the timer bound of its moderation word (Farsund-WQS
+Interface, Moderation word). Completions held back by a word whose timer
+threshold is 0 do not count against idle, because a count threshold alone
+may never fire. The sweep clears their counts, so no interrupt is sent for
+them after the reset.
 
 A core reset in any other situation leaves the neighbours in an undefined
 state. An accepted AW can lose its W, old R beats can meet reused ARIDs and an

@@ -457,6 +457,33 @@ module intr_mod (
     end
   end
 
+  // Words with completions held for a running timer are counted, so idle waits until their timer
+  // interrupts have left; the sweep leaves none, so its own merges are not counted.
+  reg [10:0] armed_words;
+  reg armed_rise;
+  reg armed_fall;
+  wire merged_armed;
+
+  assign merged_armed = (merged[23:16] != 8'd0) & (merged[15:8] != 8'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      armed_rise <= 1'b0;
+      armed_fall <= 1'b0;
+    end else begin
+      armed_rise <= merge_valid & merged_write & (merge_code != SWEEP) & merged_armed & ~timer_armed;
+      armed_fall <= merge_valid & merged_write & (merge_code != SWEEP) & ~merged_armed & timer_armed;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear) begin
+      armed_words <= 11'd0;
+    end else begin
+      armed_words <= armed_words + {10'd0, armed_rise} - {10'd0, armed_fall};
+    end
+  end
+
   // fired words
   wire [9:0] done_q;
 
@@ -506,6 +533,7 @@ module intr_mod (
     end
   end
 
-  assign intr_idle = (irq_used == 4'd0) & ~irq_valid_reg & ~timer_occupied[0] & ~count_occupied[0] & (count_flight == 3'd0);
+  assign intr_idle = (irq_used == 4'd0) & ~irq_valid_reg & ~timer_occupied[0] & ~count_occupied[0] & (count_flight == 3'd0)
+                    & ~armed_rise & (armed_words == 11'd0);
 
 endmodule
