@@ -173,8 +173,9 @@ Protocol
    1.05 GHz.
 4. ``bist_fail`` is the OR of the macros' error flags. Over AHB,
    ``BIST_PASS`` and ``BIST_FAIL`` name each macro that passed or failed,
-   and ``STATUS`` carries done and fail. They keep their values through
-   the initialization sweep and until the next run starts.
+   and ``STATUS`` carries done and fail, which change together, so a
+   ``STATUS`` that shows done shows the run's final fail. They keep their
+   values through the initialization sweep and until the next run starts.
 5. Lower ``bist_en``. The initialization sweep then rebuilds the state that
    the logic relies on, because BIST leaves its background in every macro.
 

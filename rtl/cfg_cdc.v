@@ -12,8 +12,8 @@ module cfg_cdc (
   output core_ready,
   output core_in_reset,
   output core_idle,
-  output core_bist_done,
-  output core_bist_fail,
+  output reg core_bist_done,
+  output reg core_bist_fail,
   input clk,
   input rst,
   input init_busy,
@@ -36,6 +36,7 @@ module cfg_cdc (
   wire fabric_ack;
   wire fabric_active;
   wire fabric_start;
+  wire bist_done_seen;
 
   reg core_active;
   reg core_confirm;
@@ -84,14 +85,15 @@ module cfg_cdc (
   sync2 u_bist_done_sync (
     .clk(hclk),
     .d(status_bist_done),
-    .q(core_bist_done)
+    .q(bist_done_seen)
   );
 
-  sync2 u_bist_fail_sync (
-    .clk(hclk),
-    .d(status_bist_fail),
-    .q(core_bist_fail)
-  );
+  // fail is set with done and held while done is up, so it is taken as data once the synchronized
+  // done is seen, and done and fail leave this pair of flops together
+  always @(posedge hclk) begin
+    core_bist_done <= bist_done_seen;
+    core_bist_fail <= bist_done_seen & (core_bist_done ? core_bist_fail : status_bist_fail);
+  end
 
   // a new request waits until the core side has dropped both ack and active,
   // which also covers a core access still running from before a fabric reset

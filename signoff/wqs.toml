@@ -103,7 +103,7 @@ reason = "lockup latches of the scan chains, open on the low phase of the clock 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.core_ack", "u_cfg_cdc.core_active", "u_cfg_cdc.core_ready_flag", "u_cfg_cdc.core_reset_flag",
-        "u_cfg_cdc.fabric_request", "u_core_regs.bist_done", "u_core_regs.bist_fail", "u_core_regs.status_idle"]
+        "u_cfg_cdc.fabric_request", "u_core_regs.bist_done", "u_core_regs.status_idle"]
 reason = "request and acknowledge handshake of the configuration bridge and the core's status bits, each through a two-flop synchronizer (sync2)"
 
 [[crossing]]
@@ -124,6 +124,12 @@ from = ["u_ahb_regs.request_write", "u_ahb_regs.request_target", "u_ahb_regs.req
         "u_ahb_regs.ctx_data", "u_ahb_regs.request_core"]
 to = ["u_cfg_cdc.cfg_write", "u_cfg_cdc.cfg_target", "u_cfg_cdc.cfg_index", "u_cfg_cdc.cfg_wdata"]
 reason = "request fields held by the fabric side while the request is up, captured on the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.bist_fail"]
+to = ["u_cfg_cdc.core_bist_fail"]
+reason = "BIST fail is set with done and held while done is up, and the fabric side takes it only after the synchronized done, in the same cycle as its done flop"
 
 [[crossing]]
 scheme = "qualified"
