@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion lying-trial lying-control signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint check-bist-en bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion lying-trial lying-control signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -170,6 +170,16 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	  || { tail -20 $(EQUIV_DIR)/prepare.log; exit 1; }
 	cd $(EQUIV_DIR) && { $(call equiv_run,job.yaml) > equiv.log 2>&1 && status=0 || status=$$?; }; \
 	  grep -i verdict equiv.log | tail -1; exit $$status
+
+# registers that the static bist_en pin reaches through logic alone, from the elaborated RTL
+CHECK_DIR = $(BUILD_DIR)/checks
+
+check-bist-en:
+	@mkdir -p $(CHECK_DIR)
+	yosys -q -l $(CHECK_DIR)/bist_en_yosys.log -p "$(foreach lib,$(MACRO_LIB),read_liberty -lib $(lib);) \
+	  read_verilog -lib sim/cells/$(CLOCK_GATE_CELL).v; read_verilog $(RTL_FILES); hierarchy -top $(TOP); proc; flatten; \
+	  write_json $(CHECK_DIR)/bist_en.json" > /dev/null
+	python3 scripts/check_bist_en.py $(CHECK_DIR)/bist_en.json
 
 # testbench in Verilator, from the files and runs that design.json lists
 # The simulator's own closing report lines begin with a dash and are skipped when the verdict is read.
@@ -529,7 +539,8 @@ signoff-own: $(PNR_DIR)/final.odb
 	  CHECK_STAGE=final REPORT_DIR=$(OWN_DIR) PNR_DIR=$(PNR_DIR) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl; \
 	check four_state tools/xcheck.sh; \
-	echo "signoff-own: $$failed of 7 checks failed"; [ $$failed -eq 0 ]
+	check bist_en $(MAKE) --no-print-directory check-bist-en; \
+	echo "signoff-own: $$failed of 8 checks failed"; [ $$failed -eq 0 ]
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -573,6 +584,7 @@ ci:
 	step floorplan $(ci_make) check-floorplan; \
 	$(if $(filter final,$(CI_STAGE)),step equiv $(ci_make) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v;) \
 	step reports python3 scripts/check_flow_reports.py signoff/pending $(ci_reports); \
+	step bist_en $(ci_make) check-bist-en; \
 	step lanes $(ci_make) bench-lanes; \
 	step early finish early; \
 	step function finish function; \

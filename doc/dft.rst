@@ -55,9 +55,13 @@ Test ports
      - 1
      - at least one macro failed
 
-All test ports are on the west edge and are timed on ``clk``. Their
-input and output budget is 400 ps in every mode, a figure of the block's own
-that the chip's DFT timing must confirm (the requirements give none).
+All test ports are on the west edge. The scan and BIST data ports are timed
+on ``clk``, with an input and output budget of 400 ps in every mode, a
+figure of the block's own that the chip's DFT timing must confirm (the
+requirements give none). ``scan_en``, ``test_mode`` and ``bist_en`` are
+constant in each mode. ``bist_en`` is static and changes only at steps 1
+and 5 of the protocol below, and every register that acts on it takes it
+through one two-flop synchronizer.
 
 Scan
 ====
@@ -165,7 +169,9 @@ Protocol
 
 1. Hold ``bist_en`` at 1. The collars take the macros and the functional
    ports stay off (no ready or valid is raised).
-2. Raise ``bist_start``. A run starts at its rising edge, and both bits of
+2. Raise ``bist_start``, at least four clk cycles after ``bist_en``, so that
+   the controllers already see ``bist_en`` through its synchronizer. A run
+   starts at its rising edge, and both bits of
    every macro in ``BIST_PASS`` and ``BIST_FAIL`` clear.
 3. Wait for ``bist_done``. The completion group has the deepest macros
    (2,048 rows), so a run takes 20,480 cycles plus a few for start and

@@ -363,7 +363,8 @@ Test and BIST
    * - ``bist_en``
      - in
      - 1
-     - memory BIST mode (clk), functional ports held off
+     - memory BIST mode, functional ports held off; static, changed only
+       as Scan and Memory BIST, Protocol, gives, and synchronized inside
    * - ``bist_start``
      - in
      - 1

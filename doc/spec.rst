@@ -375,7 +375,8 @@ output is low and every core-side valid output is low, and ``STATUS`` bit 1
 Counted from the pin, an asynchronous ``rst_n`` adds up to one cycle. Both
 values lie inside the window of 2,048 to 2,060 cycles that the testbench
 checks, and the same window applies after ``bist_en`` falls, counted from the
-first cycle in which ``bist_en`` is sampled low.
+first cycle in which the output of its synchronizer is low, two cycles after
+the first rising edge that samples the pin low.
 
 Modes
 -----
@@ -400,10 +401,17 @@ Modes
 While ``bist_en`` is 1 every functional port is held off with its ready and
 valid outputs low, and the BIST collars own the macros. Entering BIST therefore
 has the same preconditions as a core reset alone (quiesced and idle, or the
-neighbours in reset). The collar select of every macro comes straight from the
-``bist_en`` pin rather than from a flop, so that the constant pin removes the
-select paths to the macros in every mode. The constraints and the sign-off
-limits are arranged by these three mode names.
+neighbours in reset). The collar select of every macro and the hold-off of
+the ports come straight from the ``bist_en`` pin rather than from a flop, so
+that the constant pin removes the select paths to the macros in every mode.
+Every register that acts on ``bist_en`` (the initialization sweep, the reset
+of fetch control and the four BIST controllers) takes it through one
+two-flop synchronizer, so all of them see it change in the same cycle, two
+cycles after the pin. ``bist_en`` is therefore a static pin without timing
+of its own. It may change only in the states that the BIST protocol gives,
+when no functional or BIST access to a macro is under way (Farsund-WQS Scan
+and Memory BIST, Protocol). The constraints and the sign-off limits are
+arranged by these three mode names.
 
 
 Units
@@ -1799,7 +1807,10 @@ insertion delay cancels.
      - (2500 - 30 - 1200) / 1.05 = 1,210 ps
 
 The scan and BIST ports carry no budget in the requirements. The constraints
-give them 400 ps on clk, which the chip's DFT owner must agree.
+give ``scan_in``, ``scan_out``, ``bist_start``, ``bist_done`` and
+``bist_fail`` 400 ps on clk, which the chip's DFT owner must agree.
+``scan_en``, ``test_mode`` and ``bist_en`` are constant in each mode, and
+``bist_en`` is static between modes (Modes).
 
 Hold is checked with 10 ps uncertainty at the slow and fast corners.
 

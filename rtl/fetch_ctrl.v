@@ -68,6 +68,7 @@ module fetch_ctrl #(
   output [127:0] cfg_rdata_2,
   output cfg_done_3,
   output [127:0] cfg_rdata_3,
+  input bist_mode,
   input bist_en,
   input bist_ce,
   input bist_we,
@@ -84,7 +85,7 @@ module fetch_ctrl #(
   // memory BIST overwrites every macro, so it resets the control state as well
   wire unit_reset;
 
-  assign unit_reset = rst | bist_en;
+  assign unit_reset = rst | bist_mode;
 
   wire tail_valid;
   wire [9:0] tail_queue;

@@ -1,16 +1,10 @@
 module init_sweep (
   input clk,
   input rst,
-  input bist_en,
+  input bist_mode,
   output reg init_busy,
   output reg [10:0] init_index
 );
-
-  reg bist_mode;
-
-  always @(posedge clk) begin
-    bist_mode <= bist_en;
-  end
 
   // held at index 0 through reset and memory BIST, then one pass over 2048 indices
   always @(posedge clk) begin

@@ -229,10 +229,21 @@ module wqs #(
     .rst(hrst)
   );
 
+  // bist_en is static while the core is idle; the flops that act on it take it through one
+  // synchronizer, so the sweep, the reset of fetch control and the BIST controllers see it change
+  // in the same cycle
+  wire bist_mode;
+
+  sync2 u_bist_mode_sync (
+    .clk(clk),
+    .d(bist_en),
+    .q(bist_mode)
+  );
+
   init_sweep u_init_sweep (
     .clk(clk),
     .rst(rst),
-    .bist_en(bist_en),
+    .bist_mode(bist_mode),
     .init_busy(init_busy),
     .init_index(init_index)
   );
@@ -332,9 +343,10 @@ module wqs #(
   );
 
   // handshake outputs
-  // Every valid and ready output is held low from the pin, because their registers keep their
-  // power-up state until the synchronized reset reaches them, and a partner out of reset would
-  // take that state as a transfer.
+  // Every valid and ready output is held low from the rst_n and bist_en pins, because their
+  // registers keep their power-up state until the synchronized reset reaches them, and the
+  // synchronized bist_en reaches them some cycles after the pin. A partner would take that state
+  // as a transfer.
   wire db_ready_core;
   wire rm_arvalid_core;
   wire rm_rready_core;
@@ -345,15 +357,15 @@ module wqs #(
   wire wqe_valid_core;
   wire cpl_ready_core;
 
-  assign db_ready = db_ready_core & rst_n;
-  assign rm_arvalid = rm_arvalid_core & rst_n;
-  assign rm_rready = rm_rready_core & rst_n;
-  assign wm_awvalid = wm_awvalid_core & rst_n;
-  assign wm_wvalid = wm_wvalid_core & rst_n;
-  assign wm_bready = wm_bready_core & rst_n;
-  assign irq_valid = irq_valid_core & rst_n;
-  assign wqe_valid = wqe_valid_core & rst_n;
-  assign cpl_ready = cpl_ready_core & rst_n;
+  assign db_ready = db_ready_core & rst_n & ~bist_en;
+  assign rm_arvalid = rm_arvalid_core & rst_n & ~bist_en;
+  assign rm_rready = rm_rready_core & rst_n & ~bist_en;
+  assign wm_awvalid = wm_awvalid_core & rst_n & ~bist_en;
+  assign wm_wvalid = wm_wvalid_core & rst_n & ~bist_en;
+  assign wm_bready = wm_bready_core & rst_n & ~bist_en;
+  assign irq_valid = irq_valid_core & rst_n & ~bist_en;
+  assign wqe_valid = wqe_valid_core & rst_n & ~bist_en;
+  assign cpl_ready = cpl_ready_core & rst_n & ~bist_en;
 
   // partitions
   fetch_ctrl #(
@@ -426,6 +438,7 @@ module wqs #(
     .cfg_rdata_2(cfg_rdata_2),
     .cfg_done_3(cfg_done_3),
     .cfg_rdata_3(cfg_rdata_3),
+    .bist_mode(bist_mode),
     .bist_en(bist_en),
     .bist_ce(bist_ce_g0),
     .bist_we(bist_we_g0),
@@ -557,7 +570,7 @@ module wqs #(
   ) u_bist_fetch (
     .clk(clk),
     .rst(rst),
-    .mode(bist_en),
+    .mode(bist_mode),
     .start(bist_start),
     .bist_ce(bist_ce_g0),
     .bist_we(bist_we_g0),
@@ -579,7 +592,7 @@ module wqs #(
   ) u_bist_lanes_low (
     .clk(clk),
     .rst(rst),
-    .mode(bist_en),
+    .mode(bist_mode),
     .start(bist_start),
     .bist_ce(bist_ce_g1),
     .bist_we(bist_we_g1),
@@ -601,7 +614,7 @@ module wqs #(
   ) u_bist_completion (
     .clk(clk),
     .rst(rst),
-    .mode(bist_en),
+    .mode(bist_mode),
     .start(bist_start),
     .bist_ce(bist_ce_g3),
     .bist_we(bist_we_g3),
@@ -629,7 +642,7 @@ module wqs #(
       ) u_bist_lanes_high (
         .clk(clk),
         .rst(rst),
-        .mode(bist_en),
+        .mode(bist_mode),
         .start(bist_start),
             .bist_ce(bist_ce_g2),
         .bist_we(bist_we_g2),
