@@ -3152,6 +3152,351 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
+  // completion writes and full check of CQ rows written with indices above the ring size
+
+  longint aw_handshakes;
+  bit [63:0] aw_first_address;
+
+  always @(posedge clk)
+    if (rst_n && wm_awvalid === 1'b1 && wm_awready === 1'b1) begin
+      if (aw_handshakes == 0) aw_first_address = wm_awaddr;
+      aw_handshakes++;
+    end
+
+  // the row takes the indices as given, and the model holds them masked to the ring
+  task automatic setup_cq_indices(input int q, input int tail, input int head, input int credit);
+    bit [127:0] word;
+    model.configure_cq(q, 4, 1, 1, 0);
+    model.configure_moderation(q, 1, 0);
+    model.cq[q].tail = tail & model.cq[q].mask();
+    model.cq[q].head = head & model.cq[q].mask();
+    model.cq[q].host_head = model.cq[q].head;
+    word = model.cq[q].context_word();
+    word[79:64] = 16'(tail);
+    word[95:80] = 16'(head);
+    ctx_write(TARGET_CQ, q, word);
+    ctx_write(TARGET_MODERATION, q, 128'(model.cq[q].moderation_word()));
+    ctx_read(TARGET_CQ, q, word);
+    note($sformatf("queue %0d: CQ written with tail %h head %h, reads back tail %h head %h", q, tail, head,
+                   word[79:64], word[95:80]));
+    if (word[79:64] != 16'(model.cq[q].tail) || word[95:80] != 16'(model.cq[q].head))
+      fail("ahb", $sformatf("queue %0d: CQ written with tail %h and head %h at size_log2 4 reads back tail %h and head %h, expected %h and %h",
+                            q, tail, head, word[79:64], word[95:80], model.cq[q].tail, model.cq[q].head));
+    model.configure_sq(q, 4, credit, 0);
+    model.sq[q].enable = 1;
+    ctx_write(TARGET_SQ, q, sq_word(q, 4, credit, 1));
+  endtask
+
+  task automatic run_cq_indices();
+    int q;
+    longint posted;
+    longint dropped;
+    bit [63:0] expected;
+    watchdog_cycles = 40000;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    power_on();
+    check_identity();
+    start_traffic();
+
+    // three entries through a CQ whose tail and head lie far above its sixteen slots
+    q = 14 * 8 + 2;
+    setup_function(14, 16, 4);
+    setup_cq_indices(q, 'h1235, 'h4565, 15);
+    activate(q, 0, 3, 8, 64, 64);
+    consume_paused[q] = 1;
+    aw_handshakes = 0;
+    produce(q, 3);
+    wait_until_delivered(q, 3, 3000, "CQ written above its size");
+    settle(5000, "CQ written above its size");
+    expected = model.cq[q].base + 64'h50;
+    note($sformatf("queue %0d: %0d completion writes, the first to %h, base %h", q, aw_handshakes,
+                   aw_first_address, model.cq[q].base));
+    if (aw_handshakes == 0) fail("wm_aw", $sformatf("queue %0d: no completion written", q));
+    else if (aw_first_address != expected)
+      fail("wm_aw", $sformatf("queue %0d: first completion written to %h, %0d bytes from the base %h, expected slot 5 at %h",
+                              q, aw_first_address, aw_first_address - model.cq[q].base, model.cq[q].base,
+                              expected));
+    deactivate_all();
+
+    // two free slots between the written tail and head, four entries with credit for them all
+    q = 14 * 8 + 3;
+    setup_cq_indices(q, 'h0005, 'h4568, 4);
+    activate(q, 0, 4, 8, 64, 64);
+    consume_paused[q] = 1;
+    posted = model.cq[q].posts;
+    dropped = model.cq_drop_count;
+    aw_handshakes = 0;
+    produce(q, 4);
+    wait_until_delivered(q, 4, 3000, "CQ with two free slots");
+    settle(5000, "CQ with two free slots");
+    note($sformatf("queue %0d: %0d completion writes and %0d drops for four completions", q, aw_handshakes,
+                   model.cq_drop_count - dropped));
+    if (aw_handshakes != 2 || model.cq[q].posts - posted != 2)
+      fail("wm_aw", $sformatf("queue %0d: %0d completions written with two slots free between tail 5 and head 8, expected 2 and two drops",
+                              q, aw_handshakes));
+
+    drain(10000, "CQ indices");
+    check_error_registers();
+  endtask
+
+  // STATUS.idle under quiesce while a moderation timer runs, then irq_ready held low
+
+  task automatic idle_timer_case(input int q, input int threshold, input int entries);
+    bit [31:0] status;
+    longint idle_limit;
+    longint window;
+    longint idle_read;
+    longint rose;
+    longint quiesce_cycle;
+    longint first_response;
+    string label;
+    label = $sformatf("timer threshold %0d, %0d %s", threshold, entries, entries == 1 ? "entry" : "entries");
+    setup_queue(q, 4, 4, 15, 1, 255, threshold);
+    activate(q, 0, entries, 8, 64, 64);
+    consume_paused[q] = 1;
+    produce(q, entries);
+    while ((model.cq[q].visible.num() < entries || model.cq[q].writes_open != 0) && !finished) @(negedge clk);
+    first_response = model.cq[q].oldest_unreported;
+
+    // The timer started at the first write response, before quiesce, and its message is taken within
+    // the latest time of its window while irq_ready is high. Idle then needs only the status crossing.
+    idle_limit = timer_latest(threshold) + 256;
+    quiesce_cycle = cycle;
+    set_control(1, 1);
+    if (model.cq[q].last_irq_cycle >= first_response)
+      fail("bench", $sformatf("%s: the timer interrupt came %0d cycles after the first write response, before quiesce",
+                              label, model.cq[q].last_irq_cycle - first_response));
+    wait_status(2, 1, int'(idle_limit), label);
+    idle_read = cycle;
+    force irq_ready = 1'b0;
+    note($sformatf("%s: STATUS.idle read 1 %0d cycles after quiesce, %0d cycles after the first write response",
+                   label, idle_read - quiesce_cycle, idle_read - first_response));
+
+    window = 2 * timer_latest(threshold);
+    rose = -1;
+    while (cycle - idle_read < window && rose < 0) begin
+      @(posedge clk);
+      if (irq_valid === 1'b1) rose = cycle - idle_read;
+    end
+    if (rose >= 0) begin
+      reg_read(REG_STATUS, status);
+      fail("irq", $sformatf("%s: irq_valid rose %0d cycles after STATUS.idle read 1 under quiesce, STATUS now %h",
+                            label, rose, status));
+    end else begin
+      note($sformatf("%s: no interrupt message in the %0d cycles after STATUS.idle read 1", label, window));
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[2])
+      fail("ahb", $sformatf("%s: STATUS reads %h at the end of the window, idle no longer set", label, status));
+
+    release irq_ready;
+    set_control(1, 0);
+    consume_paused[q] = 0;
+    wait_queue_drained(q, 20000, label);
+  endtask
+
+  task automatic run_idle_timer();
+    int thresholds[2];
+    watchdog_cycles = 300000;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    engine_latency_min = 5;
+    engine_latency_max = 5;
+    thresholds = '{1, 8};
+    power_on();
+    check_identity();
+    start_traffic();
+    setup_function(16, 8, 4);
+    foreach (thresholds[i])
+      for (int entries = 1; entries <= 3; entries++) idle_timer_case(16 * 8 + i * 3 + entries - 1, thresholds[i], entries);
+    drain(20000, "idle with a running timer");
+    check_error_registers();
+  endtask
+
+  // deficit round robin over long windows, with the rounds counted from ROUND read every 1,000 cycles
+
+  localparam int ROUND_READ_CYCLES = 1000;
+
+  longint rounds_counted;
+  bit [15:0] round_read_last;
+
+  task automatic start_rounds(input bit [15:0] from_round);
+    bit [31:0] data;
+    reg_read(REG_ROUND, data);
+    rounds_counted = longint'(16'(data[15:0] - from_round));
+    round_read_last = data[15:0];
+  endtask
+
+  // ROUND wraps at 2^16, far more rounds than end between two reads
+  task automatic count_rounds();
+    bit [31:0] data;
+    reg_read(REG_ROUND, data);
+    rounds_counted += longint'(16'(data[15:0] - round_read_last));
+    round_read_last = data[15:0];
+  endtask
+
+  // Three backlogged functions of quanta 16, 32 and 64 units, two queue pairs each. The Specification
+  // (Deficit and quota) gives the ratio of the quanta only over many rounds, and its error bound does not
+  // grow with them, so over the window each share is held to 10% of its quantum's share. An arbiter that
+  // grants one entry a round whatever the weight misses that by far more. Each function's units are also
+  // held to the bound itself, R x quantum within one quantum plus a quota of charges, with a second quota
+  // of charges because units are counted at delivery, which trails the charge by the entries in flight.
+  task automatic run_drr_shares(input int length);
+    int functions[3];
+    int weights[3];
+    longint units[3];
+    longint at_quota[3];
+    longint total_units;
+    longint start;
+    longint quantum;
+    longint expected_units;
+    longint bound;
+    real expected_share;
+    real measured_share;
+    int quantum_sum;
+    int quota;
+    int charge;
+    watchdog_cycles = 150000;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    engine_latency_min = 5;
+    engine_latency_max = 40;
+    functions = '{24, 25, 26};
+    weights = '{4, 5, 6};
+    quota = 200;
+    charge = charge_of(32'(length));
+    power_on();
+    check_identity();
+    start_traffic();
+    quantum_sum = 0;
+    foreach (functions[i]) begin
+      setup_function(functions[i], quota, weights[i]);
+      quantum_sum += 1 << weights[i];
+      for (int k = 0; k < 2; k++) begin
+        int q;
+        q = queue_of(functions[i], k);
+        setup_queue(q, 10, 12, 4095, 1, 16, 0);
+        activate(q, 1 << 30, 32, 256, length, length);
+        consume_batch[q] = 32;
+        consume_idle[q] = 64;
+      end
+    end
+    repeat (5000) @(negedge clk);
+
+    start_rounds(16'd0);
+    rounds_counted = 0;
+    foreach (functions[i]) begin
+      units[i] = model.fs[functions[i]].units_delivered;
+      at_quota[i] = 0;
+    end
+    start = cycle;
+    for (int k = 1; k <= 40; k++) begin
+      while (cycle < start + longint'(k) * ROUND_READ_CYCLES) begin
+        @(negedge clk);
+        foreach (functions[i])
+          if (model.fs[functions[i]].outstanding >= quota) at_quota[i]++;
+      end
+      count_rounds();
+    end
+    total_units = 0;
+    foreach (functions[i]) begin
+      units[i] = model.fs[functions[i]].units_delivered - units[i];
+      total_units += units[i];
+    end
+    note($sformatf("%0d lanes, entries of %0d bytes: %0d rounds in %0d cycles", LANES, length, rounds_counted,
+                   cycle - start));
+    figure("drr_rounds", rounds_counted);
+    foreach (functions[i]) begin
+      quantum = longint'(1) << weights[i];
+      expected_units = rounds_counted * quantum;
+      bound = quantum + 2 * longint'(quota) * longint'(charge);
+      expected_share = real'(quantum) / real'(quantum_sum);
+      measured_share = total_units == 0 ? 0.0 : real'(units[i]) / real'(total_units);
+      note($sformatf("function %0d quantum %0d: %0d units, %0d rounds x quantum %0d, share %0.3f of %0.3f, %0.3f x the first function's, at quota in %0d cycles",
+                     functions[i], quantum, units[i], rounds_counted, expected_units, measured_share, expected_share,
+                     units[0] == 0 ? 0.0 : real'(units[i]) / real'(units[0]), at_quota[i]));
+      figure($sformatf("drr_units_quantum%0d", quantum), units[i]);
+      if (measured_share < 0.9 * expected_share || measured_share > 1.1 * expected_share)
+        fail("wqe", $sformatf("function %0d of quantum %0d took %0.3f of the units, its quantum's share is %0.3f",
+                              functions[i], quantum, measured_share, expected_share));
+      if (units[i] > expected_units + bound || units[i] < expected_units - bound)
+        fail("wqe", $sformatf("function %0d of quantum %0d was charged %0d units in %0d rounds, %0.1f%% of rounds x quantum, outside %0d +- %0d",
+                              functions[i], quantum, units[i], rounds_counted,
+                              expected_units == 0 ? 0.0 : 100.0 * real'(units[i]) / real'(expected_units),
+                              expected_units, bound));
+    end
+
+    stop_producing();
+    drain(40000, "deficit shares");
+    check_error_registers();
+  endtask
+
+  // one entry leaves a debt of its charge less one quantum, and the next entry waits for the rounds
+  // that repay it, counted from the last round that the charge stored in function state B
+  task automatic debt_case(input int f, input int length);
+    int q;
+    int units;
+    int slack;
+    bit [127:0] word;
+    longint rung;
+    longint limit_cycles;
+    units = charge_of(32'(length));
+    slack = units / 100;
+    limit_cycles = 4 * longint'(units + slack);
+    q = f * 8;
+    setup_function(f, 64, 0);
+    setup_queue(q, 4, 4, 15, 1, 1, 0);
+    activate(q, 0, 1, 8, length, length);
+    produce(q, 1);
+    wait_until_delivered(q, 1, 3000, $sformatf("entry of %0d bytes", length));
+    repeat (200) @(negedge clk);
+    ctx_read(TARGET_FUNCTION_B, f, word);
+    note($sformatf("function %0d after an entry of %0d bytes: deficit %0d, last round %0d", f, length,
+                   $signed(word[27:4]), word[43:28]));
+    if ($signed(word[27:4]) != 24'sd1 - 24'(units))
+      fail("ahb", $sformatf("function %0d: deficit %0d after a charge of %0d units at a quantum of 1, expected %0d", f,
+                            $signed(word[27:4]), units, 1 - units));
+
+    length_min[q] = 64;
+    length_max[q] = 64;
+    start_rounds(word[43:28]);
+    produce(q, 1);
+    rung = cycle;
+    while (fetches_by_queue[q] < 2 && rounds_counted <= units + slack && cycle - rung < limit_cycles && !finished) begin
+      repeat (ROUND_READ_CYCLES) begin
+        @(negedge clk);
+        if (fetches_by_queue[q] >= 2) break;
+      end
+      count_rounds();
+    end
+    if (fetches_by_queue[q] < 2) begin
+      fail("rm_ar", $sformatf("function %0d: entry not fetched after %0d rounds (%0d cycles) with a debt of %0d units at a quantum of 1",
+                              f, rounds_counted, cycle - rung, units - 1));
+      return;
+    end
+    note($sformatf("function %0d: entry fetched by round %0d since the charge, %0d cycles after its doorbell, expected about %0d",
+                   f, rounds_counted, cycle - rung, units));
+    figure($sformatf("debt_rounds_%0d_units", units), rounds_counted);
+    if (rounds_counted < units - slack || rounds_counted > units + slack)
+      fail("rm_ar", $sformatf("function %0d: entry fetched by round %0d since the charge of %0d units, outside %0d to %0d",
+                              f, rounds_counted, units, units - slack, units + slack));
+    wait_queue_drained(q, 4000, $sformatf("entry after the debt of %0d units", units - 1));
+  endtask
+
+  task automatic run_drr_debt();
+    watchdog_cycles = 600000;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    power_on();
+    check_identity();
+    start_traffic();
+    debt_case(44, 1 << 20);
+    debt_case(45, 5 * (1 << 20));
+    drain(5000, "debt");
+    check_error_registers();
+  endtask
+
   // block state over AHB, printed after a failed run
   bit [15:0] dump_registers[] = '{REG_STATUS, REG_CONTROL, REG_ERROR, REG_STALE_COUNT, REG_BAD_XID_COUNT,
                                   REG_CQ_DROP_COUNT, REG_ROUND};
@@ -3276,6 +3621,11 @@ module wqs_tb #(
       "lanes": fork run_lanes(); join
       "voids": fork run_voids(); join
       "timerload": fork run_timerload(); join
+      "cq_indices": fork run_cq_indices(); join
+      "idle_timer": fork run_idle_timer(); join
+      "drr_short": fork run_drr_shares(64); join
+      "drr_long": fork run_drr_shares(4096); join
+      "drr_debt": fork run_drr_debt(); join
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
