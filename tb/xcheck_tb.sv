@@ -6,6 +6,7 @@ module xcheck_tb;
   // cycles of each clock that must be seen clean after both resets before the check passes
   localparam int REQUIRED_CYCLES = 4000;
   localparam int REQUIRED_HCYCLES = 1500;
+  localparam int TIMER_HCYCLES = ((256 + 7680) * 952 + 2499) / 2500;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int ENTRIES = 24;
   localparam int FUNCTION = 3;
@@ -517,7 +518,7 @@ module xcheck_tb;
     wait_deliveries(ENTRIES, 20000);
     check_counters();
     reg_write(REG_CONTROL, 32'd3);
-    wait_status(2, 4000, "idle");
+    wait_status(2, 4000 + TIMER_HCYCLES, "idle");
     $display("%0d entries delivered after power-up", deliveries);
 
     // BIST leaves its last background in every row
