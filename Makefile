@@ -59,7 +59,7 @@ export PLATFORM_DIR LIB_SLOW LIB_FAST MACRO_LIB TECH_LEF SC_LEF MACRO_LEF
 export RTL_FILES SDC_FUNC SDC_SHIFT SDC_BIST SIGNOFF_SDC_DIR HOOK_DIR
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_MAX_PCT PNR_THREADS
 
-.PHONY: all synth floorplan place cts route eco final lint check-bist-en bench bench-lanes bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion lying-trial lying-control signoff signoff-own versions clean ci FORCE
+.PHONY: all synth floorplan place cts route eco final lint check-bist-en bench bench-lanes bench-extra bench-drr bench-status bench-frames frame-paths collar-paths collars-fault model check-floorplan picture equiv views views-commit views-compare views-readback views-insertion lying-trial lying-control signoff signoff-own versions clean ci FORCE
 FORCE:
 
 all: final
@@ -233,6 +233,50 @@ bench-lanes:
 	  done; \
 	done; \
 	exit $$failed
+
+# runs of the testbench that design.json cannot list, because the sign-off bench takes twelve at most,
+# each as LANES:TEST in the four-state simulator
+BENCH_EXTRA ?= 4:cq_indices 2:cq_indices 6:cq_indices 4:idle_timer 2:idle_timer 6:idle_timer
+BENCH_DRR ?= 4:drr_short 2:drr_short 6:drr_short 2:drr_long 4:drr_long 4:drr_debt
+
+define lane_runs
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	top=$$($(DESIGN_FIELD) bench top); failed=0; \
+	for run in $(1); do \
+	  lanes=$${run%%:*}; test=$${run#*:}; \
+	  dir=$(BUILD_DIR)/bench_lanes$$lanes; mkdir -p $$dir; \
+	  { $(DESIGN_FIELD) bench files; ls $$($(DESIGN_FIELD) design files) $(MACRO_MODELS) tests/lanes/*.sv; } \
+	    | sed 's|^|$(CURDIR)/|' > $$dir/files.f; \
+	  SECONDS=0; \
+	  $(call simulate,$$dir/files.f,$${top}_lanes$$lanes,$(BENCH_LANES_SEED)) +test=$$test +period_ns=$$period \
+	    > $$dir/test=$$test.log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$dir/test=$$test.log | tail -1); \
+	  echo "LANES=$$lanes +test=$$test: $$last ($$SECONDS s)"; \
+	  { grep '^FIGURE' $$dir/test=$$test.log || true; } | sed 's/^/  /'; \
+	  [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/test=$$test.log || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+bench-extra:
+	$(call lane_runs,$(BENCH_EXTRA))
+
+# the deficit round robin over long windows
+bench-drr:
+	$(call lane_runs,$(BENCH_DRR))
+
+# the STATUS crossing of the BIST result, over a sweep of clock phase and skew between done and fail
+BENCH_STATUS_DIR = $(BUILD_DIR)/bench_status
+
+bench-status:
+	@mkdir -p $(BENCH_STATUS_DIR); \
+	ls tb/status_cdc_tb.sv $$($(DESIGN_FIELD) design files) | sed 's|^|$(CURDIR)/|' > $(BENCH_STATUS_DIR)/files.f; \
+	SECONDS=0; \
+	$(call simulate,$(BENCH_STATUS_DIR)/files.f,status_cdc_tb,$(BENCH_LANES_SEED)) > $(BENCH_STATUS_DIR)/run.log 2>&1 || true; \
+	last=$$(grep -v '^- ' $(BENCH_STATUS_DIR)/run.log | tail -1); \
+	echo "status crossing: $$last ($$SECONDS s)"; \
+	{ grep '^FIGURE' $(BENCH_STATUS_DIR)/run.log || true; } | sed 's/^/  /'; \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_STATUS_DIR)/run.log
 
 # the arbiter's frames in the lanes run's window, counted by outcome: a first run finds the window from
 # the bench's own note, and a second counts the frames in it
