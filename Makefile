@@ -630,6 +630,9 @@ ci:
 	step reports python3 scripts/check_flow_reports.py signoff/pending $(ci_reports); \
 	step bist_en $(ci_make) check-bist-en; \
 	step lanes $(ci_make) bench-lanes; \
+	step extra $(ci_make) bench-extra; \
+	step drr $(ci_make) bench-drr; \
+	step status $(ci_make) bench-status; \
 	step early finish early; \
 	step function finish function; \
 	echo "ci: $$passed passed, $$failed failed"; \
