@@ -60,14 +60,15 @@ module arbiter #(
   localparam [1:0] OP_READ = 2'd1;
   localparam [1:0] OP_WRITE = 2'd2;
 
-  function [7:0] first_index;
+  // function index of the lowest set bit of the doubled vector
+  function [6:0] first_index;
     input [255:0] vector;
     integer k;
     begin
-      first_index = 8'd0;
+      first_index = 7'd0;
       for (k = 255; k >= 0; k = k - 1) begin
         if (vector[k]) begin
-          first_index = k[7:0];
+          first_index = k[6:0];
         end
       end
     end
@@ -156,23 +157,21 @@ module arbiter #(
     end
   end
 
-  // one search over the functions at and above the pointer followed by all functions
+  // one search over the functions at and above the last winner followed by all functions, so a
+  // function keeps winning while it stays eligible
   wire eligible_any;
-  wire [7:0] pick;
   wire [6:0] winner;
-  wire wrapped;
   wire do_grant;
   reg advance;
 
   assign eligible_any = |eligible;
-  assign pick = first_index({eligible, upper});
-  assign winner = pick[6:0];
-  assign wrapped = pick[7];
+  assign winner = first_index({eligible, upper});
   assign do_grant = grant_cycle & enabled & eligible_any & ({29'd0, tokens} != GRANTS);
 
-  // the round advances at a wrap of the pick, or when every candidate waits for credit; not while
-  // a wait is still on its way to its flop, nor in the cycle after an advance, whose decrement is
-  // not yet seen, because each such cycle would give the others a round
+  // the round ends only when no function is eligible while some wait for rounds, so each backlogged
+  // function spends its quantum in every round. It does not end while a wait is still on its way to
+  // its flop, nor in the cycle after an advance, whose decrement is not yet seen, because each such
+  // cycle would give the others a round.
   always @(posedge clk) begin
     if (rst) begin
       pointer <= 7'd0;
@@ -182,7 +181,7 @@ module arbiter #(
       if (do_grant) begin
         pointer <= winner;
       end
-      advance <= (do_grant & wrapped) | (enabled & ~eligible_any & (|waiting) & ~(|settling) & ~advance);
+      advance <= enabled & ~eligible_any & (|waiting) & ~(|settling) & ~advance;
       if (advance) begin
         round <= round + 16'd1;
       end

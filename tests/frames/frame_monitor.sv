@@ -20,7 +20,6 @@ module frame_monitor_tb #(
   // outcome counters, by name
   longint count[string];
   int xid_peak;
-  bit round_by_wrap;
   longint completions_at_start;
   longint completions_at_end;
   longint deliveries_at_start;
@@ -173,12 +172,8 @@ module frame_monitor_tb #(
         deliveries_at_end = bench.model.deliveries;
       end
 
-      // round advances, by cause
-      if (in_window && bench.dut.u_fetch.u_arbiter.advance) begin
-        if (round_by_wrap) add("round advances at a wrap of the pick");
-        else add("round advances with no function eligible");
-      end
-      round_by_wrap = bench.dut.u_fetch.u_arbiter.do_grant && bench.dut.u_fetch.u_arbiter.wrapped;
+      // round advances
+      if (in_window && bench.dut.u_fetch.u_arbiter.advance) add("round advances with no function eligible");
 
       // the frame itself
       if (in_window && bench.dut.u_fetch.u_arbiter.grant_cycle && !bench.dut.u_fetch.u_arbiter.init_busy) begin
