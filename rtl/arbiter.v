@@ -59,6 +59,7 @@ module arbiter #(
   localparam [1:0] OP_CHARGE = 2'd0;
   localparam [1:0] OP_READ = 2'd1;
   localparam [1:0] OP_WRITE = 2'd2;
+  localparam [1:0] OP_REFRESH = 2'd3;
 
   // function index of the lowest set bit of the doubled vector
   function [6:0] first_index;
@@ -252,6 +253,7 @@ module arbiter #(
 
   // side stream B write registers, forwarded into the update
   reg sb_w_valid;
+  reg sb_w_wait;
   reg sb_w_done;
   reg [6:0] sb_w_function;
   reg [43:0] sb_w_word;
@@ -563,7 +565,8 @@ module arbiter #(
   assign sa_function = sa_take_cfg ? cfg_index : sa_take_error ? error_held_function : sa_take_void ? void_function : ret_held_function;
   assign void_take = sa_take_void;
 
-  // side stream B select: configuration, then charges in lane order, chosen in the cycle before
+  // side stream B select: configuration, then a due refresh, then charges in lane order, chosen in
+  // the cycle before
   reg [LANES-1:0] charge_eligible;
   reg charge_found_any;
   reg [2:0] charge_lane_any;
@@ -623,15 +626,38 @@ module arbiter #(
     end
   end
 
+  reg refresh_due;
+  reg [6:0] refresh_function;
   wire sb_take_cfg;
+  wire sb_take_refresh;
   wire sb_take_charge;
   wire sb_read;
   wire [6:0] sb_function;
 
   assign sb_take_cfg = side_cycle & cfg_b_request;
-  assign sb_take_charge = side_cycle & ~cfg_b_request & charge_found;
-  assign sb_read = sb_take_cfg | sb_take_charge;
-  assign sb_function = sb_take_cfg ? cfg_index : charge_pick_function;
+  assign sb_take_refresh = side_cycle & ~cfg_b_request & refresh_due;
+  assign sb_take_charge = side_cycle & ~cfg_b_request & ~refresh_due & charge_found;
+  assign sb_read = sb_take_cfg | sb_take_refresh | sb_take_charge;
+  assign sb_function = sb_take_cfg ? cfg_index : refresh_due ? refresh_function : charge_pick_function;
+
+  // every 64 rounds one function's state B is refreshed in turn, as a charge of no units, so that
+  // no last round falls more than 8,192 rounds behind the round and the replenishment, counted
+  // modulo 2^16, is never short. A refresh leaves the rounds-to-wait counts alone.
+  always @(posedge clk) begin
+    if (rst) begin
+      refresh_due <= 1'b0;
+      refresh_function <= 7'd0;
+    end else begin
+      if (advance & (round[5:0] == 6'h3f)) begin
+        refresh_due <= 1'b1;
+      end else if (sb_take_refresh) begin
+        refresh_due <= 1'b0;
+      end
+      if (sb_take_refresh) begin
+        refresh_function <= refresh_function + 7'd1;
+      end
+    end
+  end
 
   // a configuration access is taken into a request flag first, once per rising cfg_valid
   always @(posedge clk) begin
@@ -824,6 +850,7 @@ module arbiter #(
       sb_y_valid <= 1'b0;
       sb_z_valid <= 1'b0;
       sb_w_valid <= 1'b0;
+      sb_w_wait <= 1'b0;
       sb_w_done <= 1'b0;
       sw_valid <= 1'b0;
       cfg_done_b <= 1'b0;
@@ -833,17 +860,18 @@ module arbiter #(
       sb_y_valid <= sb_x_valid;
       sb_z_valid <= sb_y_valid;
       sb_w_valid <= sb_z_valid & (sb_z_kind != OP_READ);
+      sb_w_wait <= sb_z_valid & ((sb_z_kind == OP_CHARGE) | (sb_z_kind == OP_WRITE));
       sb_w_done <= sb_w_valid;
       sw_valid <= sg_valid;
-      cfg_done_b <= sb_z_valid & (sb_z_kind != OP_CHARGE);
+      cfg_done_b <= sb_z_valid & ((sb_z_kind == OP_READ) | (sb_z_kind == OP_WRITE));
     end
   end
 
   always @(posedge clk) begin
     if (sb_read) begin
-      sb_c_kind <= sb_take_cfg ? (cfg_write ? OP_WRITE : OP_READ) : OP_CHARGE;
+      sb_c_kind <= sb_take_cfg ? (cfg_write ? OP_WRITE : OP_READ) : sb_take_refresh ? OP_REFRESH : OP_CHARGE;
       sb_c_function <= sb_function;
-      sb_c_units <= charge_pick_units;
+      sb_c_units <= sb_take_refresh ? 23'd0 : charge_pick_units;
       sb_c_weight <= cfg_wdata[3:0];
     end
   end
@@ -940,6 +968,7 @@ module arbiter #(
 
   // rounds to wait after a charge
   wire [38:0] sg_extended;
+  wire [15:0] sg_rounds_since;
   wire [25:0] sg_rounds_left;
 
   assign sg_extended = {{15{~sb_w_word[27]}}, ~sb_w_word[27:4]};
@@ -948,7 +977,7 @@ module arbiter #(
     if (rst) begin
       sg_valid <= 1'b0;
     end else begin
-      sg_valid <= sb_w_valid;
+      sg_valid <= sb_w_wait;
     end
   end
 
@@ -966,7 +995,8 @@ module arbiter #(
 
   // floor(-d / quantum) + 1 rounds from the charge's own round, as in the check stage; rounds that
   // have passed since count against the wait
-  assign sg_rounds_left = {2'd0, sg_shifted} + {25'd0, sg_exact} + 26'd1 + {10'd0, sg_last_round} - {10'd0, round} - {25'd0, advance};
+  assign sg_rounds_since = round - sg_last_round;
+  assign sg_rounds_left = {2'd0, sg_shifted} + {25'd0, sg_exact} + 26'd1 - {10'd0, sg_rounds_since} - {25'd0, advance};
 
   always @(posedge clk) begin
     if (sg_valid) begin
@@ -1139,6 +1169,6 @@ module arbiter #(
     .bist_error(bist_error[1])
   );
 
-  assign idle = (tokens == 3'd0) & ~sa_c_valid & ~sa_x_valid & ~sa_y_valid & ~sa_w_valid & ~mw_valid & ~sb_c_valid & ~sb_x_valid & ~sb_y_valid & ~sb_z_valid & ~sb_w_valid & ~sg_valid & ~sw_valid & ~ret_held & ~error_held & ~void_any & ~vs_valid & (charge_held == {LANES{1'b0}});
+  assign idle = (tokens == 3'd0) & ~sa_c_valid & ~sa_x_valid & ~sa_y_valid & ~sa_w_valid & ~mw_valid & ~sb_c_valid & ~sb_x_valid & ~sb_y_valid & ~sb_z_valid & ~sb_w_valid & ~sg_valid & ~sw_valid & ~refresh_due & ~ret_held & ~error_held & ~void_any & ~vs_valid & (charge_held == {LANES{1'b0}});
 
 endmodule
