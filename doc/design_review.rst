@@ -105,10 +105,15 @@ runs are named as in *Runs*.
      - A 64 KB charge against a 4 KB quantum clears the credit bit, and only a
        grant could replenish it, so the function starves. Re-arming every bit
        each round instead gives every function one entry a round whatever its
-       weight.
+       weight. A round that also ends at each wrap of the pick ends before
+       every function has spent its quantum (quanta of 16, 32 and 64 units
+       with 64-byte entries share 1 : 2.14 : 4.60 at six lanes), and a 16-bit
+       round difference never repays a debt of more than 65,535 rounds.
      - Rounds-to-wait count per function, set at each charge and counted down
        at round advances. A grant whose replenished deficit is not positive
-       is void.
+       is void. A round ends only when no function is eligible while some
+       wait for rounds, and one function's state B is refreshed every 64
+       rounds.
      - ordering (bandwidth shares) and the protocol models pass.
    * - R8
      - high

@@ -554,7 +554,10 @@ Function state
 A software write of B sets the weight and resets the deficit to the new
 quantum. The charge of an entry is max(1, ceil(length / 64)) units, saturated
 at 2^22, where the length is bytes 8 to 11 of the entry. A read error charges
-1 unit.
+1 unit. Hardware also refreshes the B word of one function every 64 rounds, so
+each function's deficit is replenished and its last round set to ``ROUND`` at
+least every 8,192 rounds, with no entry charged. A read of B can therefore show
+a later last round and a larger deficit than the function's last charge left.
 
 The outstanding field read over AHB is the grants less every return, owed
 returns of void grants included, so it counts the exchanges in flight and the

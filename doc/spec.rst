@@ -717,8 +717,8 @@ Arbiter frame
 The arbiter works in a two-cycle frame of a grant cycle and an update cycle.
 Each function-state memory has one read and one write port. The read port
 serves the grant stream in grant cycles and the side stream (charges,
-returns and AHB accesses) in update cycles, and the write port is shared
-between the two streams in the same way.
+refreshes, returns and AHB accesses) in update cycles, and the write port is
+shared between the two streams in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -748,7 +748,7 @@ is set and ``CONTROL.quiesce`` is clear. Because the update finishes inside
 the frame, the same function can win again in the next grant cycle, two cycles
 later. The two streams forward to each other, so a charge or return and a
 grant to the same function in one frame see each other's result. B is written
-only by the side stream, for charges and AHB writes.
+only by the side stream, for charges, refreshes and AHB writes.
 
 Deficit and quota
 -----------------
@@ -759,25 +759,37 @@ and saturated at 2^22 units. A read error charges 1 unit. Because the length
 is known only when the entry has arrived, the charge comes from the lane on
 the side stream some time after the grant.
 
-The deficit is replenished lazily from the arbiter round. A round ends each
-time the rotating pick wraps past the top of the function range, and also when
-no function is eligible while some wait for rounds. The grant's check adds one
-quantum for every round since the last round stored in B and requires a
-positive result, and otherwise the grant is void. A charge applies the same
+The deficit is replenished lazily from the arbiter round. The pick keeps
+granting the function it granted last while that function stays eligible, and
+a round ends only when no function is eligible while some wait for rounds, so
+in every round each backlogged function spends its quantum. The grant's check
+adds one quantum for every round since the last round stored in B and requires
+a positive result, and otherwise the grant is void. A charge applies the same
 replenishment, caps the result at one quantum, subtracts the charge and stores
-the current round as the last round. A charge that leaves the deficit at or
-below zero sets the function's rounds-to-wait count in flops to the rounds
-needed to bring it above zero, (quantum - deficit) / quantum rounded down,
-saturating at 15. The function is not eligible while its count is nonzero, and
-every round end decrements the nonzero counts. A debt too deep for 15 rounds
-makes the next grant void, which sets the count again to the rounds still
-missing. A charge arrives only after the read latency, so a turn can overshoot
-its quantum by the entries already in flight, which the quota bounds. Over any
-run of R rounds in which a function stays backlogged and neither its quota nor
-its completion credit holds it back, the units charged to it therefore differ
-from R times its quantum by no more than one quantum plus the charges of the
+the current round as the last round. The cap takes credit only from a function
+that could not spend it in some round, because it was idle or held back by its
+quota or its completion credit. A charge that leaves the deficit at or below
+zero sets the function's rounds-to-wait count in flops to the rounds needed to
+bring it above zero, (quantum - deficit) / quantum rounded down, saturating
+at 15. The function is not eligible while its count is nonzero, and every round
+end decrements the nonzero counts. A debt too deep for 15 rounds makes the
+next grant void, which sets the count again to the rounds still missing. A
+charge arrives only after the read latency, so a turn can overshoot its
+quantum by the entries already in flight, which the quota bounds. Over any run
+of R rounds in which a function stays backlogged and neither its quota nor its
+completion credit holds it back, the units charged to it therefore differ from
+R times its quantum by no more than one quantum plus the charges of the
 entries it can have in flight (at most its quota of them), and over many
 rounds the shares of backlogged functions approach the ratio of their quanta.
+
+The round and the last round are 16 bits, and the rounds since the last round
+are counted modulo 2^16. Every 64th round end therefore makes a refresh due,
+which takes the next side-stream slot of B ahead of the charges and brings the
+B word of one function, in turn, up to date as a charge of no units would:
+replenished, capped and stamped with the current round. Every last round then
+lies at most 8,192 rounds and one side slot behind the round, so a debt of any
+depth that the deficit holds is repaid at one quantum a round, idle or not. A
+refresh leaves the rounds-to-wait count as it is.
 
 The quota limits the exchanges in flight per function. A grant increments
 the outstanding count, and a completion, a void grant and a read error each
