@@ -91,8 +91,9 @@ a queue, or a completion return. The model holds these tables and stages:
 
 * function-state words A (outstanding count) and B (deficit and rounds since the last
   replenish), with the main stream reading in the grant cycle and writing in the
-  update cycle, and the A side (returns) and B side (charges) reading in the update
-  cycle and writing in the grant cycle, each forwarding the other's write,
+  update cycle, and the A side (returns) and B side (charges and refreshes) reading
+  in the update cycle and writing in the grant cycle, each forwarding the other's
+  write,
 * the at-quota flop, the rounds-to-wait count, the owed count, the function
   round-robin pointer and the queue pointer of function 0,
 * pending and room flops per queue and the function summary built from them,
@@ -139,7 +140,9 @@ only forwarding source), the other context banks (one bank holds every queue, wh
 gives more collisions and no parallel banks), AHB writes to function state, more than
 one input per cycle and more than one charge input. The round number is kept as
 rounds since the last replenish, saturated, so a 16-bit round counter that wraps is
-not modelled.
+not modelled. Every round end makes a refresh of the next function due, where the
+RTL makes one due every 64 round ends, and the refresh takes the B side ahead of a
+waiting charge and leaves the rounds-to-wait count alone.
 
 Decisions
 ---------
@@ -259,7 +262,7 @@ Measured runs
 
 The figures below come from one ``make model`` run on the project machine with 4
 threads. Times include the liveness proof and exclude compiling each verifier, which
-took 7 to 11 s. The whole target took 7 min 47 s. The fault runs stop at the first
+took 7 to 10 s. The whole target took 6 min 38 s. The fault runs stop at the first
 error, so their state counts depend on the order in which the threads meet it.
 
 .. list-table::
@@ -272,22 +275,22 @@ error, so their state counts depend on the order in which the threads meet it.
      - Result
    * - messages
      - 589,066
-     - 29
+     - 27
      - no error
    * - pipeline
-     - 908,331
-     - 65
+     - 858,115
+     - 53
      - no error
    * - messages, C1 pick
-     - 803
+     - 499
      - 0
      - credit check fails
    * - messages, C1 second grant
-     - 609
+     - 943
      - 0
      - credit check fails
    * - messages, C2
-     - 531
+     - 1,164
      - 0
      - unallocated-ID completion
    * - messages, C3
@@ -295,47 +298,47 @@ error, so their state counts depend on the order in which the threads meet it.
      - 0
      - value beat taken as offset
    * - messages, C4 (plan text)
-     - 146,668
+     - 146,978
      - 2
      - deadlock
    * - messages, owed bit
-     - 13,036
+     - 14,105
      - 0
      - owed return lost
    * - messages, slot per lane
-     - 139,248
+     - 130,888
      - 1
      - slot taken twice
    * - messages, interrupt order
-     - 791
+     - 740
      - 0
      - interrupt before B
    * - pipeline, C1 pick
-     - 1,216
+     - 2,031
      - 0
      - credit check fails
    * - pipeline, C1 second grant
-     - 1,179
+     - 3,004
      - 0
      - credit check fails
    * - pipeline, C4
-     - 1,435
+     - 2,053
      - 0
      - refused at quota
    * - pipeline, owed on win only
-     - 975,773
-     - 183
+     - 942,140
+     - 169
      - liveness fails
    * - pipeline, state forwarding
-     - 15,201
+     - 47,544
      - 0
      - count above quota
    * - pipeline, table forwarding
-     - 96
+     - 71
      - 0
      - context update lost
 
 The update-cycle void for a replenished deficit that is not positive needs two
 fetched entries of one function in flight, which these sizes do not reach. A run with
-credit 2 on queue 2 reaches it and finds no error (2,303,845 states, 135 s), but loses
+credit 2 on queue 2 reaches it and finds no error (2,114,335 states, 116 s), but loses
 the C1 second-grant case, so it is not part of the target.

@@ -83,9 +83,17 @@ var
   side_b: record
     valid: boolean;
     vf: Vf;
+    refresh: boolean;
     units: Units;
     b: WordB;
   end;
+
+  -- refresh of state B, requested at round advances for each function in turn
+  refresh: record
+    valid: boolean;
+    vf: Vf;
+  end;
+  refresh_next: Vf;
 
   -- inputs of the side streams
   charge: record
@@ -504,12 +512,19 @@ begin
   endif;
   if !update_cycle & side_b.valid then
     v := side_b.vf;
-    new_deficit := replenish(v, side_b.b) - side_b.units;
-    state_b[v].deficit := new_deficit;
-    state_b[v].rounds := 0;
-    b_ghost[v].deficit := replenish(v, b_ghost[v]) - side_b.units;
-    b_ghost[v].rounds := 0;
-    wait[v] := needed(v, new_deficit);
+    if side_b.refresh then
+      state_b[v].deficit := replenish(v, side_b.b);
+      state_b[v].rounds := 0;
+      b_ghost[v].deficit := replenish(v, b_ghost[v]);
+      b_ghost[v].rounds := 0;
+    else
+      new_deficit := replenish(v, side_b.b) - side_b.units;
+      state_b[v].deficit := new_deficit;
+      state_b[v].rounds := 0;
+      b_ghost[v].deficit := replenish(v, b_ghost[v]) - side_b.units;
+      b_ghost[v].rounds := 0;
+      wait[v] := needed(v, new_deficit);
+    endif;
     undefine side_b;
     side_b.valid := false;
   endif;
@@ -535,6 +550,11 @@ begin
       if b_ghost[w].rounds < ROUNDS then b_ghost[w].rounds := b_ghost[w].rounds + 1; endif;
       if wait[w] > 0 then wait[w] := wait[w] - 1; endif;
     endfor;
+    if !refresh.valid then
+      refresh.valid := true;
+      refresh.vf := refresh_next;
+      refresh_next := (refresh_next + 1) % FUNCTIONS;
+    endif;
   endif;
 
   -- arbiter, update cycle
@@ -582,7 +602,7 @@ begin
 
   -- side stream reads in the update cycle, main write forwarded
   if update_cycle then
-    take_charge_return := charge.valid & charge.failed;
+    take_charge_return := charge.valid & charge.failed & !refresh.valid;
     drain_found := false;
     -- an owed return goes into a free slot, never for the function in the update
     -- stage, because that function's own write applies its owed returns this cycle
@@ -616,9 +636,23 @@ begin
         side_a.a := state_a[side_a.vf];
       endif;
     endif;
-    if charge.valid then
+    -- a refresh takes the slot ahead of a charge, which waits for the next frame
+    if refresh.valid then
+      side_b.valid := true;
+      side_b.vf := refresh.vf;
+      side_b.refresh := true;
+      undefine side_b.units;
+      if FAULT_NO_STATE_FORWARD then
+        side_b.b := state_b_before[refresh.vf];
+      else
+        side_b.b := state_b[refresh.vf];
+      endif;
+      undefine refresh;
+      refresh.valid := false;
+    elsif charge.valid then
       side_b.valid := true;
       side_b.vf := charge.vf;
+      side_b.refresh := false;
       side_b.units := charge.units;
       if FAULT_NO_STATE_FORWARD then
         side_b.b := state_b_before[charge.vf];
@@ -798,6 +832,9 @@ begin
   side_a.valid := false;
   undefine side_b;
   side_b.valid := false;
+  undefine refresh;
+  refresh.valid := false;
+  refresh_next := 0;
   undefine charge;
   charge.valid := false;
   undefine completion_return;
