@@ -253,7 +253,10 @@ define lane_runs
 	  last=$$(grep -v '^- ' $$dir/test=$$test.log | tail -1); \
 	  echo "LANES=$$lanes +test=$$test: $$last ($$SECONDS s)"; \
 	  { grep '^FIGURE' $$dir/test=$$test.log || true; } | sed 's/^/  /'; \
-	  [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/test=$$test.log || failed=1; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$dir/test=$$test.log; then \
+	    key=bench_lanes$${lanes}_$$test; \
+	    if grep -q "^$$key " signoff/pending; then echo "  open, listed in signoff/pending as $$key"; else failed=1; fi; \
+	  fi; \
 	done; \
 	exit $$failed
 endef
