@@ -19,7 +19,10 @@ a changing load (M1). For release 1.1 a design that counts a queue's credit
 against the grants in flight, with six grants and eight completion-queue slot
 allocations in flight, was reviewed in the same way before its RTL
 (X1 to X4). That design was not kept, because of X2, and release 1.1 takes
-only its two windows (runs F23).
+only its two windows (runs F23). After release 1.2 cases worked through the
+documents found four faults in the RTL and constraints (D1 to D4) and two in
+the deficit round robin, which R7 now gives. Each has a testbench run or a
+check that fails on the RTL before its fix.
 Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
@@ -114,7 +117,14 @@ runs are named as in *Runs*.
        is void. A round ends only when no function is eligible while some
        wait for rounds, and one function's state B is refreshed every 64
        rounds.
-     - ordering (bandwidth shares) and the protocol models pass.
+     - ordering (bandwidth shares) and the protocol models pass. The deficit
+       runs (``make bench-drr``) check shares and the bound over ROUND with
+       three functions of quanta 16, 32 and 64 units: drr_short at two and
+       six lanes and drr_long at four pass, and drr_debt repays debts of
+       16,384 and 81,920 rounds in exactly those rounds (before the fix
+       81,919 units were not repaid after 82,985 rounds). drr_short at four
+       lanes and drr_long at two lanes fail while the quota of 200 holds the
+       function of quantum 64 back, and are listed open.
    * - R8
      - high
      - One read per entry and a 64-row tracker allow 64 reads in flight, so
@@ -381,3 +391,57 @@ runs are named as in *Runs*.
      - Lint of the RTL. The collar proof's slice instantiates ``arbiter``
        without the parameter and so takes six; that proof was not run again
        for release 1.1.
+   * - D1
+     - high
+     - A CQ context write stored head and tail as written. With tail 0x1235
+       and head 0x4565 in a ring of 16 slots the first completion was
+       written to base + 0x12350, outside the ring, and the full check
+       compared the masked next tail with the unmasked head, so the CQ was
+       never found full until a head doorbell rewrote the head.
+     - The write masks both indices with the written size, as the SQ bank
+       does, so every stored index lies in the ring.
+     - cq_indices (``make bench-extra``, 2, 4 and 6 lanes) reads the row
+       back as tail 5 and head 5, finds the first write at base + 0x50, and
+       sees a ring with two free slots take two of four completions and drop
+       two. It fails on the RTL before the fix with 16 errors.
+   * - D2
+     - high
+     - Idle counted queued moderation requests and messages but not a word
+       whose pending count waited for a running timer, and the timer sweep
+       runs under quiesce. STATUS.idle read 1 and the timer interrupt left
+       600 to 2,650 cycles later, so a core reset permitted by that read cut
+       the message and BIST entry cleared it.
+     - The moderation unit counts the words with a pending count and a
+       nonzero timer threshold, and idle waits until none is left, so idle
+       follows the last completion by at most the latest timer time.
+     - idle_timer (``make bench-extra``) holds ``irq_ready`` low from the
+       idle read and fails on any message after it, at timer thresholds 1
+       and 8 with one to three entries. It fails on the RTL before the fix in
+       all six cases.
+   * - D3
+     - medium
+     - BIST done and fail crossed into hclk in two separate synchronizers,
+       set in the same core cycle, so with fail slightly later than done
+       STATUS could read done 1 and fail 0 for one hclk cycle after a failing
+       run.
+     - Only done is synchronized. Fail, held while done is up, is taken as
+       data once the synchronized done is seen, into a flop that changes
+       together with the done flop that STATUS reads.
+     - ``make bench-status`` sweeps the clock phase over 2,000 trials with
+       fail 20 to 200 ps behind done. Before the fix 16 to 160 trials per
+       delay showed done without fail, after it none.
+   * - D4
+     - medium
+     - ``bist_en`` was documented as a test input timed on clk, while the
+       constraints hold it constant in every mode and time none of its
+       transitions. Single flops in the sweep and in each BIST controller
+       sampled it, and it drove the synchronous reset of fetch control, so
+       the sweep of function-state row 0 after BIST relied on the arbiter's
+       reset and the sweep seeing the pin fall in about the same cycle.
+     - ``bist_en`` is a static pin. One two-flop synchronizer feeds every
+       register that acts on it, and the collar selects and the hold-off of
+       the nine handshake outputs take the pin directly.
+     - ``make check-bist-en`` lists every register that the pin reaches
+       through logic alone and allows only the synchronizer and the collars'
+       read strobes. It fails on the RTL before the fix (341 registers) and
+       is one of the project's own checks.
