@@ -898,7 +898,8 @@ Register fields
 
 Writing 1 to an ``ERROR`` bit clears it, and an event in the same cycle sets
 it again. The ``STATUS`` bits pass through two hclk flops, so they follow the
-core by two or three hclk cycles.
+core by two or three hclk cycles. BIST done and fail pass through three, so
+that they change together, and follow by three or four.
 
 Context access
 --------------
