@@ -160,8 +160,7 @@ puts "clock tree: $index macro clock buffers, [expr {$index - $direct}] of them 
 # long branches
 # A load farther than clock_branch_max from the driver of its tree net gets a buffer halfway
 # there. The placement estimate put the worst such net at 55 ps at the slow corner, and the
-# extraction at 97 ps. A trunk with a load 98 um away routed 153 um round a crowded top edge and
-# reached 76.5 ps, so the bound is 80 um. A net with one load keeps its wire, since the tree builder sized its
+# extraction at 97 ps. A net with one load keeps its wire, since the tree builder sized its
 # driver for that load: a buffer on the clk root net put 20 ps on every register. A macro feed
 # is the exception, because its buffer was sized here for a tap nearby, and a feed of 150 um
 # came out at 72 ps at the macro clock buffer.

@@ -133,7 +133,7 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_feed BUFx12_ASAP7_75t_L
 set macro_feed_spread 10
-set clock_branch_max 80
+set clock_branch_max 100
 set clock_branch_buffer BUFx12_ASAP7_75t_L
 set clock_wide_span 60
 set clock_delay_cell BUFx2_ASAP7_75t_R
