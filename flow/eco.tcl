@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/query.tcl
+source flow/clock_slew.tcl
 set_thread_count $::env(PNR_THREADS)
 
 # routed design, timed on extracted parasitics
@@ -67,6 +68,69 @@ foreach inst [$block getInsts] {
 # Setup is repaired again after hold, because hold buffers on the BIST paths into the
 # macros also lengthen their setup paths.
 global_route -start_incremental
+
+# long loads of the routed clock tree
+# The tree is built from placement estimates, and a trunk that the router takes round a crowded
+# edge can come out far over the slew limit (R24: 76.5 ps at SS on a net routed 153 um for
+# loads 53 and 98 um away; R24b: 124.8 ps). Each clock-tree load within clock_slew_guard of
+# the limit on the extracted tree, and farther than clock_eco_span from its driver, gets a
+# buffer halfway, ahead of the repair, so that timing is repaired with the new branch.
+set clock_slew_guard 4.0
+set clock_eco_span 40
+set scratch $report_dir/clock_slew_routed.txt
+report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
+set checks_file [open $scratch]
+set slow_pins [dict create]
+while {[gets $checks_file line] >= 0} {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
+        && $slew >= $limit - $clock_slew_guard} {
+        dict set slow_pins [string map {\\ {}} $pin] $slew
+    }
+}
+close $checks_file
+set far {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [centre_of $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $slow_pins [string map {\\ {}} $pin]]} {
+            continue
+        }
+        lassign [centre_of [$iterm getInst]] x y
+        set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$span > $clock_eco_span} {
+            lappend far [list $pin [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
+            puts [format "eco: clock load %s at %.1f ps, %.1f um from its driver" $pin \
+                [dict get $slow_pins [string map {\\ {}} $pin]] $span]
+        }
+    }
+}
+foreach entry $far {
+    lassign $entry pin x y
+    insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name clock_eco -net_name clock_eco
+}
+foreach net [$block getNets] {
+    if {[string match clock_eco* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "eco: [llength $far] long clock-tree loads buffered"
 repair_each_mode -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 check_hold_across $shift_clocks
@@ -91,8 +155,6 @@ set_propagated_clock [all_clocks]
 # A routed net of the tree can come out a few ps over its estimate, most often a net above
 # the leaves that also feeds macro clock buffers. Its driver goes one size up where a pin of
 # the net is within clock_slew_guard of the limit at the slow corner.
-source flow/clock_slew.tcl
-set clock_slew_guard 4.0
 set clock_buffer_next {
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
