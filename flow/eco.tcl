@@ -58,166 +58,201 @@ read_spef $report_dir/routed.spef
 set routed_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 puts [format "routed, before the ECO: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" {*}$routed_slack]
 
-# cells as they stand, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# repair on the routed design
-# Setup is repaired again after hold, because hold buffers on the BIST paths into the
-# macros also lengthen their setup paths.
-global_route -start_incremental
-
-# long loads of the routed clock tree
-# The tree is built from placement estimates, and a trunk that the router takes round a crowded
-# edge can come out far over the slew limit (R24: 76.5 ps at SS on a net routed 153 um for
-# loads 53 and 98 um away; R24b: 124.8 ps). Each clock-tree load within clock_slew_guard of
-# the limit on the extracted tree, and farther than clock_eco_span from its driver, gets a
-# buffer halfway, ahead of the repair, so that timing is repaired with the new branch.
-set clock_slew_guard 4.0
-set clock_eco_span 40
-set scratch $report_dir/clock_slew_routed.txt
-report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
-set checks_file [open $scratch]
-set slow_pins [dict create]
-while {[gets $checks_file line] >= 0} {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
-        && $slew >= $limit - $clock_slew_guard} {
-        dict set slow_pins [string map {\\ {}} $pin] $slew
+foreach round {1 2} {
+    # cells as they stand, to find what the repair touches
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-close $checks_file
-set far {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+
+    # repair on the routed design
+    # Setup is repaired again after hold, because hold buffers on the BIST paths into the
+    # macros also lengthen their setup paths.
+    global_route -start_incremental
+
+    # long loads of the routed clock tree
+    # The tree is built from placement estimates, and a trunk that the router takes round a crowded
+    # edge can come out far over the slew limit (R24: 76.5 ps at SS on a net routed 153 um for
+    # loads 53 and 98 um away; R24b: 124.8 ps). Each clock-tree load within clock_slew_guard of
+    # the limit on the extracted tree, and farther than clock_eco_span from its driver, gets a
+    # buffer halfway, ahead of the repair, so that timing is repaired with the new branch.
+    set clock_slew_guard 4.0
+    set clock_eco_span 40
+    set scratch $report_dir/clock_slew_routed.txt
+    report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
+    set checks_file [open $scratch]
+    set slow_pins [dict create]
+    while {[gets $checks_file line] >= 0} {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
+            && $slew >= $limit - $clock_slew_guard} {
+            dict set slow_pins [string map {\\ {}} $pin] $slew
         }
     }
-    if {$driver eq ""} {
-        continue
-    }
-    lassign [centre_of $driver] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+    close $checks_file
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $slow_pins [string map {\\ {}} $pin]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
             continue
         }
-        lassign [centre_of [$iterm getInst]] x y
-        set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-        if {$span > $clock_eco_span} {
-            lappend far [list $pin [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
-            puts [format "eco: clock load %s at %.1f ps, %.1f um from its driver" $pin \
-                [dict get $slow_pins [string map {\\ {}} $pin]] $span]
+        lassign [centre_of $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {![dict exists $slow_pins [string map {\\ {}} $pin]]} {
+                continue
+            }
+            lassign [centre_of [$iterm getInst]] x y
+            set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            if {$span > $clock_eco_span} {
+                lappend far [list $pin [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
+                puts [format "eco: clock load %s at %.1f ps, %.1f um from its driver" $pin \
+                    [dict get $slow_pins [string map {\\ {}} $pin]] $span]
+            }
         }
     }
-}
-foreach entry $far {
-    lassign $entry pin x y
-    insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name clock_eco -net_name clock_eco
-}
-foreach net [$block getNets] {
-    if {[string match clock_eco* [$net getName]]} {
-        $net setSigType CLOCK
+    foreach entry $far {
+        lassign $entry pin x y
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name clock_eco -net_name clock_eco
     }
-}
-puts "eco: [llength $far] long clock-tree loads buffered"
-repair_each_mode -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
-check_hold_across $shift_clocks
-hold_on_reset_ports
-unset_case_analysis [get_ports $collar_select_port]
-repair_design -slew_margin $slew_margin
-repair_each_mode -hold -hold_margin $eco_hold_margin
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-repair_each_mode -setup -setup_margin $eco_setup_margin
-# the setup repair can leave a new long wire behind a small driver (R15: 452 ps at
-# rebuffer13951/A against 320 ps), so the limits are repaired once more with every
-# test input free
-unset_case_analysis [get_ports $scan_enable_port]
-unset_case_analysis [get_ports $test_mode_port]
-unset_case_analysis [get_ports $collar_select_port]
-repair_design -slew_margin $slew_margin
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-
-# clock-tree slew on the routed tree
-# A routed net of the tree can come out a few ps over its estimate, most often a net above
-# the leaves that also feeds macro clock buffers. Its driver goes one size up where a pin of
-# the net is within clock_slew_guard of the limit at the slow corner.
-set clock_buffer_next {
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-}
-set tree_pins [dict create]
-foreach row [clock_tree_pins] {
-    dict set tree_pins [lindex $row 2] 1
-}
-set scratch $report_dir/clock_slew_checks.txt
-report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
-set checks_file [open $scratch]
-set drivers [dict create]
-while {[gets $checks_file line] >= 0} {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]} {
-        continue
-    }
-    if {![dict exists $tree_pins $pin] || $slew < $limit - $clock_slew_guard} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_property $driver instance]] $slew
-    }
-}
-close $checks_file
-set upsized 0
-dict for {name slew} $drivers {
-    set cell [get_property [get_cells $name] ref_name]
-    if {[dict exists $clock_buffer_next $cell]} {
-        replace_cell [get_cells $name] [dict get $clock_buffer_next $cell]
-        puts "eco: clock driver $name $cell to [dict get $clock_buffer_next $cell], a load at $slew ps"
-        incr upsized
-    }
-}
-puts "eco: $upsized clock-tree drivers one size up"
-detailed_placement
-
-# wires of every net on a new, resized or moved cell are taken out and routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    foreach net [$block getNets] {
+        if {[string match clock_eco* [$net getName]]} {
+            $net setSigType CLOCK
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "eco: [llength $far] long clock-tree loads buffered"
+    repair_each_mode -setup -setup_margin $eco_setup_margin
+    unset_case_analysis [get_ports $scan_enable_port]
+    check_hold_across $shift_clocks
+    hold_on_reset_ports
+    unset_case_analysis [get_ports $collar_select_port]
+    repair_design -slew_margin $slew_margin
+    repair_each_mode -hold -hold_margin $eco_hold_margin
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    repair_each_mode -setup -setup_margin $eco_setup_margin
+    # the setup repair can leave a new long wire behind a small driver (R15: 452 ps at
+    # rebuffer13951/A against 320 ps), so the limits are repaired once more with every
+    # test input free
+    unset_case_analysis [get_ports $scan_enable_port]
+    unset_case_analysis [get_ports $test_mode_port]
+    unset_case_analysis [get_ports $collar_select_port]
+    repair_design -slew_margin $slew_margin
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+
+    # clock-tree slew on the routed tree
+    # A routed net of the tree can come out a few ps over its estimate, most often a net above
+    # the leaves that also feeds macro clock buffers. Its driver goes one size up where a pin of
+    # the net is within clock_slew_guard of the limit at the slow corner.
+    set clock_buffer_next {
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    }
+    set tree_pins [dict create]
+    foreach row [clock_tree_pins] {
+        dict set tree_pins [lindex $row 2] 1
+    }
+    set scratch $report_dir/clock_slew_checks.txt
+    report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
+    set checks_file [open $scratch]
+    set drivers [dict create]
+    while {[gets $checks_file line] >= 0} {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]} {
+            continue
+        }
+        if {![dict exists $tree_pins $pin] || $slew < $limit - $clock_slew_guard} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_property $driver instance]] $slew
+        }
+    }
+    close $checks_file
+    set upsized 0
+    dict for {name slew} $drivers {
+        set cell [get_property [get_cells $name] ref_name]
+        if {[dict exists $clock_buffer_next $cell]} {
+            replace_cell [get_cells $name] [dict get $clock_buffer_next $cell]
+            puts "eco: clock driver $name $cell to [dict get $clock_buffer_next $cell], a load at $slew ps"
+            incr upsized
+        }
+    }
+    puts "eco: $upsized clock-tree drivers one size up"
+    detailed_placement
+
+    # wires of every net on a new, resized or moved cell are taken out and routed again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+    set drc_file [open $report_dir/drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+
+    if {$round == 2} {
+        break
+    }
+
+    # a second round where the rerouted design still misses
+    # The repair works on estimates for the nets it changes, and a slew buffer that the router
+    # then takes the long way can leave a path short (R24c: -59.6 ps at SS into a lane's
+    # staging macro through two BUFx2 at 417 and 113 ps of slew), so the repair runs once more
+    # on the extracted round.
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $report_dir/round1.spef
+    read_spef $report_dir/round1.spef
+    report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $report_dir/clock_slew_round1.txt
+    set checks_file [open $report_dir/clock_slew_round1.txt]
+    set clock_over 0
+    set tree_pins [dict create]
+    foreach row [clock_tree_pins] {
+        dict set tree_pins [lindex $row 2] 1
+    }
+    while {[gets $checks_file line] >= 0} {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
+            && [dict exists $tree_pins $pin] && $slew > $limit} {
+            incr clock_over
+        }
+    }
+    close $checks_file
+    set round_slack [list [worst_slack -max] [worst_slack -min]]
+    puts [format "eco: round 1 leaves setup WNS %.1f ps, hold WNS %.1f ps, %d clock-tree pins over the slew limit" \
+        {*}$round_slack $clock_over]
+    if {[lindex $round_slack 0] >= 0 && [lindex $round_slack 1] >= 0 && $clock_over == 0} {
+        break
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-set drc_file [open $report_dir/drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
 
 # fillers
 filler_placement $filler_cells
