@@ -58,7 +58,7 @@ read_spef $report_dir/routed.spef
 set routed_slack [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 puts [format "routed, before the ECO: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" {*}$routed_slack]
 
-foreach round {1 2} {
+foreach round {1 2 3} {
     # cells as they stand, to find what the repair touches
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -75,9 +75,10 @@ foreach round {1 2} {
     # edge can come out far over the slew limit (R24: 76.5 ps at SS on a net routed 153 um for
     # loads 53 and 98 um away; R24b: 124.8 ps). Each clock-tree load within clock_slew_guard of
     # the limit on the extracted tree, and farther than clock_eco_span from its driver, gets a
-    # buffer halfway, ahead of the repair, so that timing is repaired with the new branch.
+    # buffer halfway, ahead of the repair, so that timing is repaired with the new branch. A
+    # BUFx16f came out at 73.6 ps on loads 30 to 36 um away (R24e), so the span is 20 um.
     set clock_slew_guard 4.0
-    set clock_eco_span 40
+    set clock_eco_span 20
     set scratch $report_dir/clock_slew_routed.txt
     report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
     set checks_file [open $scratch]
@@ -220,36 +221,27 @@ foreach round {1 2} {
     set drc_count [regexp -all -line {^violation type} [read $drc_file]]
     close $drc_file
 
-    if {$round == 2} {
+    if {$round == 3} {
         break
     }
 
-    # a second round where the rerouted design still misses
+    # another round where the rerouted design still misses
     # The repair works on estimates for the nets it changes, and a slew buffer that the router
     # then takes the long way can leave a path short (R24c: -59.6 ps at SS into a lane's
-    # staging macro through two BUFx2 at 417 and 113 ps of slew), so the repair runs once more
-    # on the extracted round.
+    # staging macro through two BUFx2 at 417 and 113 ps of slew), so the repair runs again on
+    # the extracted round, at most three rounds in all.
     extract_parasitics -ext_model_file $rcx_rules
-    write_spef $report_dir/round1.spef
-    read_spef $report_dir/round1.spef
-    report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $report_dir/clock_slew_round1.txt
-    set checks_file [open $report_dir/clock_slew_round1.txt]
-    set clock_over 0
-    set tree_pins [dict create]
-    foreach row [clock_tree_pins] {
-        dict set tree_pins [lindex $row 2] 1
-    }
-    while {[gets $checks_file line] >= 0} {
-        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
-            && [dict exists $tree_pins $pin] && $slew > $limit} {
-            incr clock_over
-        }
-    }
+    write_spef $report_dir/round$round.spef
+    read_spef $report_dir/round$round.spef
+    report_check_types -max_slew -max_capacitance -corner slow -max_count 10000000 -digits 1 \
+        > $report_dir/limits_round$round.txt
+    set checks_file [open $report_dir/limits_round$round.txt]
+    set limits_over [regexp -all -line {\(VIOLATED\)$} [read $checks_file]]
     close $checks_file
     set round_slack [list [worst_slack -max] [worst_slack -min]]
-    puts [format "eco: round 1 leaves setup WNS %.1f ps, hold WNS %.1f ps, %d clock-tree pins over the slew limit" \
-        {*}$round_slack $clock_over]
-    if {[lindex $round_slack 0] >= 0 && [lindex $round_slack 1] >= 0 && $clock_over == 0} {
+    puts [format "eco: round %d leaves setup WNS %.1f ps, hold WNS %.1f ps, %d slew or load limits over" \
+        $round {*}$round_slack $limits_over]
+    if {[lindex $round_slack 0] >= 0 && [lindex $round_slack 1] >= 0 && $limits_over == 0} {
         break
     }
 }
