@@ -7,13 +7,20 @@ module bist_env (
   input [5:0] bist_error
 );
 
+  wire bist_mode;
   wire init_busy;
   wire [10:0] init_index;
+
+  sync2 u_bist_mode_sync (
+    .clk(clk),
+    .d(bist_en),
+    .q(bist_mode)
+  );
 
   init_sweep u_init_sweep (
     .clk(clk),
     .rst(rst),
-    .bist_en(bist_en),
+    .bist_mode(bist_mode),
     .init_busy(init_busy),
     .init_index(init_index)
   );
@@ -39,7 +46,7 @@ module bist_env (
 `ifdef MODE_TIED_HIGH
     .mode(1'b1),
 `else
-    .mode(bist_en),
+    .mode(bist_mode),
 `endif
     .start(bist_start),
     .bist_ce(bist_ce),
