@@ -70,34 +70,29 @@ foreach round {1 2 3} {
     # macros also lengthen their setup paths.
     global_route -start_incremental
 
-    # long loads of the routed clock tree and of routed nets over their slew limit
+    # long loads of the routed clock tree
     # The tree is built from placement estimates, and a trunk that the router takes round a crowded
     # edge can come out far over the slew limit (R24: 76.5 ps at SS on a net routed 153 um for
     # loads 53 and 98 um away; R24b: 124.8 ps). Each clock-tree load within clock_slew_guard of
-    # the limit on the extracted tree, and farther than eco_branch_span from its driver, gets a
+    # the limit on the extracted tree, and farther than clock_eco_span from its driver, gets a
     # buffer halfway, ahead of the repair, so that timing is repaired with the new branch. A
-    # BUFx16f came out at 73.6 ps on loads 30 to 36 um away (R24e), so the span is 20 um. A data
-    # net that the router takes round a standing macro is treated the same once its load is over
-    # the limit, since the repair sizes from estimates and cannot see the detour (R24f: a BUFx24
-    # 36 um from its load, routed 236 um, 444 ps against 320 ps after three rounds).
+    # BUFx16f came out at 73.6 ps on loads 30 to 36 um away (R24e), so the span is 20 um.
     set clock_slew_guard 4.0
-    set eco_branch_span 20
-    set slew_branch_buffer BUFx6f_ASAP7_75t_R
-    set scratch $report_dir/slew_routed_$round.txt
+    set clock_eco_span 20
+    set scratch $report_dir/clock_slew_routed.txt
     report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
     set checks_file [open $scratch]
     set slow_pins [dict create]
     while {[gets $checks_file line] >= 0} {
         if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
             && $slew >= $limit - $clock_slew_guard} {
-            dict set slow_pins [string map {\\ {}} $pin] [list $slew $limit]
+            dict set slow_pins [string map {\\ {}} $pin] $slew
         }
     }
     close $checks_file
     set far {}
     foreach net [$block getNets] {
-        set kind [$net getSigType]
-        if {$kind ni {CLOCK SIGNAL}} {
+        if {[$net getSigType] ne "CLOCK"} {
             continue
         }
         set driver ""
@@ -118,34 +113,26 @@ foreach round {1 2 3} {
             if {![dict exists $slow_pins [string map {\\ {}} $pin]]} {
                 continue
             }
-            lassign [dict get $slow_pins [string map {\\ {}} $pin]] slew limit
-            if {$kind eq "SIGNAL" && $slew <= $limit} {
-                continue
-            }
             lassign [centre_of [$iterm getInst]] x y
             set span [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-            if {$span > $eco_branch_span} {
-                lappend far [list $pin $kind [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
-                puts [format "eco: %s load %s at %.1f ps, %.1f um from its driver" [string tolower $kind] $pin $slew $span]
+            if {$span > $clock_eco_span} {
+                lappend far [list $pin [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
+                puts [format "eco: clock load %s at %.1f ps, %.1f um from its driver" $pin \
+                    [dict get $slow_pins [string map {\\ {}} $pin]] $span]
             }
         }
     }
     foreach entry $far {
-        lassign $entry pin kind x y
-        if {$kind eq "CLOCK"} {
-            insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
-                -buffer_name clock_eco -net_name clock_eco
-        } else {
-            insert_buffer -buffer_cell $slew_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
-                -buffer_name slew_eco -net_name slew_eco
-        }
+        lassign $entry pin x y
+        insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name clock_eco -net_name clock_eco
     }
     foreach net [$block getNets] {
         if {[string match clock_eco* [$net getName]]} {
             $net setSigType CLOCK
         }
     }
-    puts "eco: [llength $far] long loads over their slew limit buffered"
+    puts "eco: [llength $far] long clock-tree loads buffered"
     repair_each_mode -setup -setup_margin $eco_setup_margin
     unset_case_analysis [get_ports $scan_enable_port]
     check_hold_across $shift_clocks

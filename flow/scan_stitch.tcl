@@ -1,11 +1,8 @@
 # Chains are stitched by location after the first global placement. The block is cut into
 # horizontal bands of equal cell count, one chain each. A chain starts at the west edge
-# with its band's clk cells, runs east along the upper half of its band and comes back west
-# along the lower half, and crosses to the band's hclk cells through a lockup latch clocked
-# by clk, so both of its ports sit on the west edge. A chain that began on an hclk cell had
-# a window between the crossing bound of its scan input in func mode and its hold against
-# the later hclk tree in shift mode, which a longer hclk tree closed (R24c: shift hold
-# -14.9 ps at SS); from a clk cell the scan input has the ordinary input budget.
+# with its band's hclk cells, crosses to the clk cells through a lockup latch clocked by
+# hclk, runs east along the upper half of its band and comes back west along the lower
+# half, so both of its ports sit on the west edge.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -53,8 +50,7 @@ foreach unit $units {
 }
 lappend bands $band
 
-# order inside a band: the clk cells in passes that alternate east and west, then the hclk cells
-# from east to west
+# order inside a band: hclk cells first, then the clk cells in passes that alternate east and west
 proc band_order {band passes core_clock} {
     set fabric {}
     set core {}
@@ -65,7 +61,7 @@ proc band_order {band passes core_clock} {
             lappend fabric $unit
         }
     }
-    set order {}
+    set order [lsort -integer -index 0 $fabric]
     set core [lsort -integer -decreasing -index 1 $core]
     set size [expr {int(ceil(double([llength $core]) / $passes))}]
     for {set pass 0} {$pass < $passes} {incr pass} {
@@ -76,7 +72,7 @@ proc band_order {band passes core_clock} {
             set order [concat $order [lsort -integer -decreasing -index 0 $slice]]
         }
     }
-    return [concat $order [lsort -integer -decreasing -index 0 $fabric]]
+    return $order
 }
 
 proc output_net {inst pin} {
