@@ -71,9 +71,7 @@ the chains are stitched by placement. Each chain covers one horizontal band
 of about equal cell count, out from the west edge and back. A chain that
 holds hclk flops takes them first and passes to its clk flops through a
 lockup latch (``DLL``) clocked by hclk, which is open in the low phase of
-hclk. Such a chain also takes its scan input through a lockup latch clocked
-by clk ahead of its first hclk flop, so that every scan input is timed
-against clk alone. No chain ends on the first flop of a synchronizer.
+hclk. No chain ends on the first flop of a synchronizer.
 
 .. list-table:: Chains in run R23
    :header-rows: 1

@@ -1182,8 +1182,7 @@ reset synchronizers. In the RTL ``scan_in`` is unread and ``scan_out`` is
 tied low. The chains' ports are connected in the layout, and ``scan_en`` gets
 its own buffer tree. Each chain covers one horizontal band of equal cell
 count, out from the west edge and back, with its hclk flops first and a
-lockup latch on hclk before its clk flops. A chain that starts on an hclk
-flop takes its scan input through a lockup latch on clk. The scan flop (``SDFH``) has only
+lockup latch on hclk before its clk flops. The scan flop (``SDFH``) has only
 an inverted output, so a chain of *n* cells inverts the shifted data *n*
 times. The scan description handed over with the layout gives each
 chain's order.

@@ -411,26 +411,10 @@ proc collar_cells {macros} {
                     set inst [$iterm getInst]
                     set master [$inst getMaster]
                     if {[dict exists $cells $inst] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"
-                        || [string match TIE* [$master getName]]} {
+                        || [is_buffer $inst] || [string match TIE* [$master getName]]} {
                         continue
                     }
-                    # a buffer or inverter counts only where it serves this collar alone, so the
-                    # controller's broadcast trees stay out and synthesis's inverter pairs inside
-                    # the compare logic do not cut it short
-                    if {[is_buffer $inst]} {
-                        set alone 1
-                        foreach sink [$net getITerms] {
-                            if {[$sink isInputSignal] && ![dict exists $cells [$sink getInst]]} {
-                                set alone 0
-                            }
-                        }
-                        if {!$alone || [llength [$net getBTerms]] > 0} {
-                            continue
-                        }
-                        dict set cells $inst buffer
-                    } else {
-                        dict set cells $inst compare
-                    }
+                    dict set cells $inst compare
                     foreach input [$inst getITerms] {
                         if {[$input isInputSignal]} {
                             lappend next [$input getNet]

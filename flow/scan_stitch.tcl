@@ -2,10 +2,7 @@
 # horizontal bands of equal cell count, one chain each. A chain starts at the west edge
 # with its band's hclk cells, crosses to the clk cells through a lockup latch clocked by
 # hclk, runs east along the upper half of its band and comes back west along the lower
-# half, so both of its ports sit on the west edge. A chain that starts on an hclk cell takes
-# its scan input through a lockup latch on clk first. Straight into the hclk cell, the input
-# fell between a crossing bound in func mode and a hold against the later hclk tree in shift
-# mode, a window that a longer hclk tree closed (R24d: shift hold -14.9 ps at SS).
+# half, so both of its ports sit on the west edge.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -103,19 +100,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_inst ""
     set position 0
     set length 0
-    set order [band_order [lindex $bands $chain] $scan_passes $clock_port]
-    if {[lindex $order 0 2] ne $clock_port} {
-        set first [lindex $order 0 3 0]
-        set latch [odb::dbInst_create $block $lockup "scan_lockup_head_$chain"]
-        [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
-        [$latch findITerm D] connect $previous_net
-        set previous_net [output_net $latch Q]
-        $latch setLocation {*}[$first getLocation]
-        $latch setPlacementStatus PLACED
-        puts $chain_file "$chain $position lockup [plain_name $latch] $clock_port"
-        incr position
-    }
-    foreach unit $order {
+    foreach unit [band_order [lindex $bands $chain] $scan_passes $clock_port] {
         set clock [lindex $unit 2]
         foreach inst [lindex $unit 3] {
             if {$previous_clock ne "" && $clock ne $previous_clock} {
