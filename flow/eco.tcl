@@ -247,56 +247,17 @@ foreach round {1 2 3} {
 }
 
 # collar cells beyond reach of their controller
-# A collar's fence is drawn at placement from the cells that its query finds then, and the query
-# stops at buffers and inverters. In R24 synthesis had put an inverter pair inside the read
-# compare of CQ context bank 3's collar, so the OR gates above it were left out of the fence and
-# placed at the east edge, 156.5 um from the completion controller, and placement repair removed
-# the pair. On the routed layout the query finds them, and each collar cell farther than
-# bist_max_distance less collar_eco_margin from its controller is moved into its collar's strip,
-# at the point nearest to where it stood, and its nets are routed again.
-set collar_eco_margin 5.0
-set roles [find_macro_roles]
-set moved {}
+# The placement moves collar cells that their fence left out into their strips, and the ECO
+# repeats it on the routed layout for any that its repair took away, routing their nets again.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
-foreach {group controller group_roles lane_list} $bist_groups {
-    set macros [group_macros $roles $group_roles $lane_list]
-    if {[llength $macros] == 0} {
-        continue
-    }
-    lassign [controller_centre $controller] centre_x centre_y
-    dict for {macro cells} [collar_cells $macros] {
-        set region [$block findRegion "collar_[regsub -all {[^A-Za-z0-9]+} [plain_name $macro] _]"]
-        if {$region eq "NULL"} {
-            error "eco: no collar region for [plain_name $macro]"
-        }
-        set box [lindex [$region getBoundaries] 0]
-        dict for {inst kind} $cells {
-            lassign [centre_of $inst] x y
-            if {[microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] <= $bist_max_distance - $collar_eco_margin} {
-                continue
-            }
-            set master [$inst getMaster]
-            set to_x [expr {min(max([lindex [$inst getLocation] 0], [$box xMin]), [$box xMax] - [$master getWidth])}]
-            set to_y [expr {min(max([lindex [$inst getLocation] 1], [$box yMin]), [$box yMax] - [$master getHeight])}]
-            puts [format "eco: collar cell %s (%s) of %s at (%.1f, %.1f) goes into its strip" \
-                [plain_name $inst] $kind [plain_name $macro] [microns $x] [microns $y]]
-            lappend moved [list $inst $region $to_x $to_y]
-        }
-    }
-}
+set moved [far_collar_moves $collar_move_margin]
 puts "eco: [llength $moved] collar cells to move into their strips"
 if {[llength $moved] > 0} {
     global_route -start_incremental
-    foreach move $moved {
-        lassign $move inst region to_x to_y
-        $inst setLocation $to_x $to_y
-        if {[$inst getRegion] eq "NULL"} {
-            $region addInst $inst
-        }
-    }
+    apply_collar_moves $moved
     set moved [lmap move $moved {lindex $move 0}]
     detailed_placement
     set touched [dict create]

@@ -33,6 +33,14 @@ hook place_placed
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# collar cells that their fence left out, moved into its strip
+set collar_moves [far_collar_moves $collar_move_margin]
+puts "place: [llength $collar_moves] collar cells moved into their strips"
+if {[llength $collar_moves] > 0} {
+    apply_collar_moves $collar_moves
+    detailed_placement
+}
 check_placement
 
 # figures

@@ -460,6 +460,57 @@ proc collar_cells {macros} {
     return $collars
 }
 
+# Collar cells farther than the limit less a margin from their controller, each with the point of
+# its collar's strip nearest to where it stands: {inst region x y}. A fence is drawn from the
+# cells that the collar query finds before placement, and the query stops at buffers and
+# inverters, so compare logic behind an inverter pair that repair later removes is left out
+# (R24: nine OR gates of CQ context bank 3's read compare, 156.5 um from their controller).
+proc far_collar_moves {margin} {
+    global bist_groups bist_max_distance
+    set block [ord::get_db_block]
+    set roles [find_macro_roles]
+    set moves {}
+    foreach {group controller group_roles lane_list} $bist_groups {
+        set macros [group_macros $roles $group_roles $lane_list]
+        if {[llength $macros] == 0} {
+            continue
+        }
+        lassign [controller_centre $controller] centre_x centre_y
+        dict for {macro cells} [collar_cells $macros] {
+            set region [$block findRegion "collar_[regsub -all {[^A-Za-z0-9]+} [plain_name $macro] _]"]
+            if {$region eq "NULL"} {
+                error "no collar region for [plain_name $macro]"
+            }
+            set box [lindex [$region getBoundaries] 0]
+            dict for {inst kind} $cells {
+                lassign [centre_of $inst] x y
+                if {[microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] <= $bist_max_distance - $margin} {
+                    continue
+                }
+                set master [$inst getMaster]
+                lassign [$inst getLocation] at_x at_y
+                set to_x [expr {min(max($at_x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+                set to_y [expr {min(max($at_y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+                puts [format "collar cell %s (%s) of %s at (%.1f, %.1f) goes into its strip" \
+                    [plain_name $inst] $kind [plain_name $macro] [microns $x] [microns $y]]
+                lappend moves [list $inst $region $to_x $to_y]
+            }
+        }
+    }
+    return $moves
+}
+
+# the moves above, each cell joining its strip's region
+proc apply_collar_moves {moves} {
+    foreach move $moves {
+        lassign $move inst region to_x to_y
+        $inst setLocation $to_x $to_y
+        if {[$inst getRegion] eq "NULL"} {
+            $region addInst $inst
+        }
+    }
+}
+
 # the macros of one BIST group
 proc group_macros {roles group_roles lanes} {
     set macros {}

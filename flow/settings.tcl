@@ -62,6 +62,7 @@ set bist_groups {
 set bist_region_size 10.0
 set collar_strip_width 2.16
 set bist_max_distance 150.0
+set collar_move_margin 5.0
 
 # pins: per edge, the region that each group spans and its ports in order along the edge
 # (west to east, south to north), every bus lowest bit first
