@@ -83,10 +83,12 @@ foreach round {1 2 3} {
     report_check_types -max_slew -corner slow -max_count 10000000 -digits 1 > $scratch
     set checks_file [open $scratch]
     set slow_pins [dict create]
+    set slow_limits [dict create]
     while {[gets $checks_file line] >= 0} {
         if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]
             && $slew >= $limit - $clock_slew_guard} {
             dict set slow_pins [string map {\\ {}} $pin] $slew
+            dict set slow_limits [string map {\\ {}} $pin] [list $slew $limit]
         }
     }
     close $checks_file
@@ -133,6 +135,36 @@ foreach round {1 2 3} {
         }
     }
     puts "eco: [llength $far] long clock-tree loads buffered"
+
+    # wide wires for data nets that a round left over their slew limit
+    # A repair buffer can sit across a standing macro from its load, and the router then takes
+    # the net round the crowded top edge (R24j: a BUFx24 35 um from its load, routed 291 um, at
+    # 487 ps against 320 ps through two rounds). From the second round such a net is routed
+    # again at twice the width and spacing, which halves its resistance.
+    set wide_nets [dict create]
+    if {$round > 1} {
+        set wide_rule [$block findNonDefaultRule clock_trunk]
+        if {$wide_rule eq "NULL"} {
+            error "eco: no rule clock_trunk for wide wires"
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {[dict exists $slow_limits $pin] && [lindex [dict get $slow_limits $pin] 0] > [lindex [dict get $slow_limits $pin] 1]} {
+                    $net setNonDefaultRule $wide_rule
+                    dict set wide_nets [$net getName] $net
+                    puts "eco: data net [$net getName] at [lindex [dict get $slow_limits $pin] 0] ps on $pin routed wide"
+                    break
+                }
+            }
+        }
+    }
     repair_each_mode -setup -setup_margin $eco_setup_margin
     unset_case_analysis [get_ports $scan_enable_port]
     check_hold_across $shift_clocks
@@ -208,6 +240,7 @@ foreach round {1 2 3} {
             }
         }
     }
+    set touched [dict merge $touched $wide_nets]
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
