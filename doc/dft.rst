@@ -73,7 +73,7 @@ holds hclk flops takes them first and passes to its clk flops through a
 lockup latch (``DLL``) clocked by hclk, which is open in the low phase of
 hclk. No chain ends on the first flop of a synchronizer.
 
-.. list-table:: Chains in run R23
+.. list-table:: Chains in run R24k
    :header-rows: 1
    :widths: 30 70
 
@@ -82,12 +82,12 @@ hclk. No chain ends on the first flop of a synchronizer.
    * - Chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``
    * - Scan cells
-     - 21,522, every flop of the block
+     - 21,545, every flop of the block
    * - Length
-     - 1,345 or 1,346 cells
+     - 1,346 or 1,347 cells
    * - Chains with hclk cells
-     - 6, 7, 9, 11 to 15, each starting with 3 to 89 hclk cells and one
-       lockup latch before its clk cells
+     - 8 to 15, each starting with 4 to 75 hclk cells and one lockup latch
+       before its clk cells
    * - Lockup latches
      - 8 (``scan_lockup_N`` on chain N)
 

@@ -271,18 +271,17 @@ of the five models, in a wrapper at its corner, against the block's own timing
 on the final layout, and fails when an arc asks less than the layout by more
 than the larger of 5 ps and 1% of the layout's figure. Two corrections are made
 after the models are written. The eight scan inputs whose chains begin on
-hclk cells (``scan_in[6]``, ``scan_in[7]``, ``scan_in[9]`` and ``scan_in[11]``
-to ``scan_in[15]``) fall under the clock-crossing bound in func mode, which
-ignores clock latency, while the model writer folds hclk's insertion into
-their setup arcs (353 to 356 ps at SS, 198 to 199 ps at FF). Their setup arcs
-are raised by that insertion. The hold arcs of every
+hclk cells (``scan_in[8]`` to ``scan_in[15]``) fall under the clock-crossing
+bound in func mode, which ignores clock latency, while the model writer
+folds hclk's insertion into their setup arcs (321 to 323 ps at SS, 179 to
+182 ps at FF). Their setup arcs are raised by that insertion. The hold arcs of every
 data input are raised by the delay of its wire from the port to its furthest
 load, because a top lumps that wire into the pin's capacitance and its driver
 then arrives later than on the extracted net (5.5 ps on ``wm_bid[2]`` at SS).
-On R23 no arc of any of the five models is then optimistic beyond the limit
-(on R22 before the corrections, 307 ps on the scan inputs and 5.5 ps on
-``wm_bid[2]``). The largest optimism left is 4.4 ps on the setup of
-``scan_in[7]`` at SS, and the output delays agree within 0.6 ps. On R22 the
+On R24k no arc of any of the five models is then optimistic beyond the
+limit (on R22 before the corrections, 307 ps on the scan inputs and 5.5 ps
+on ``wm_bid[2]``). The largest optimism left is 4.3 ps on the setup of
+``scan_in[15]`` at SS, and the output delays agree within 0.9 ps. On R22 the
 same residue (4.3 ps on ``scan_in[9]``) was traced to the input slew of the
 port's first buffer, which the arc follows less steeply than the layout.
 

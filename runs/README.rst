@@ -576,6 +576,138 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 16,456
      - `S9 <s9.rst>`__
+   * - R24
+     - commit c9a9867, 88,955 cells
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +34.0
+     - 0
+     - +10.6 (shift at SS +19.2)
+     - 2,072 gcell edges over the adjusted capacity, each with free tracks
+     - 0
+     - 16,680
+     - `R24 <r24.rst>`__
+   * - R24b
+     - commit 41ac778
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func +17.5
+     - 0
+     - +3.3 (shift at SS -22.1)
+     - 2,900 gcell edges, each with free tracks
+     - 0
+     - 16,587
+     - `R24 <r24.rst>`__
+   * - R24c
+     - commit b9f8c86
+     - core 413.64 x 168.75
+     - final, after the ECO
+     - func -59.6
+     - -160.7
+     - +12.6
+     - 3,257 gcell edges, each with free tracks
+     - 0
+     - 16,567
+     - `R24 <r24.rst>`__
+   * - R24d
+     - commit 94645ec
+     - core 413.64 x 168.75
+     - final, after two ECO rounds
+     - func +8.1
+     - 0
+     - +12.6 (shift at SS -14.9)
+     - as R24c
+     - 0
+     - 16,578
+     - `R24 <r24.rst>`__
+   * - R24e
+     - commit c8ad04b
+     - core 413.64 x 168.75
+     - final, after two ECO rounds
+     - func -17.1
+     - -17.1
+     - +10.9 (shift at SS +33.1)
+     - 3,062 gcell edges, each with free tracks
+     - 0
+     - 16,774
+     - `R24 <r24.rst>`__
+   * - R24f
+     - commit 5c411de
+     - core 413.64 x 168.75
+     - final, after three ECO rounds
+     - func +15.4
+     - 0
+     - +10.9
+     - as R24e
+     - 0
+     - 16,784
+     - `R24 <r24.rst>`__
+   * - R24g
+     - commit 9318a02
+     - core 413.64 x 168.75
+     - ECO, after three rounds
+     - func -21.3
+     - -21.3
+     - +10.9
+     - as R24e
+     - 0
+     - \-
+     - `R24 <r24.rst>`__
+   * - R24h
+     - commit e4bd0d1
+     - core 413.64 x 168.75
+     - ECO, after three rounds
+     - func -12.2
+     - -21.4
+     - +10.8
+     - 3,403 gcell edges, each with free tracks
+     - 0
+     - \-
+     - `R24 <r24.rst>`__
+   * - R24i
+     - commit 456a34e, R24's route
+     - core 413.64 x 168.75
+     - final, after one ECO round
+     - func +23.1
+     - 0
+     - +10.6 (shift at SS +22.6)
+     - as R24
+     - 0
+     - 16,711
+     - `R24 <r24.rst>`__
+   * - R24j
+     - commit 66d25b4
+     - core 413.64 x 168.75
+     - ECO, after three rounds
+     - func +23.3
+     - 0
+     - +10.3
+     - 1,939 gcell edges, each with free tracks
+     - 0
+     - \-
+     - `R24 <r24.rst>`__
+   * - R24k
+     - commit 67391ef, 88,955 cells
+     - core 413.64 x 168.75
+     - final, after two ECO rounds
+     - func +23.3, bist +23.3
+     - 0
+     - +10.3 (shift at SS +30.6)
+     - as R24j
+     - 0
+     - 16,670
+     - `R24 <r24.rst>`__
+   * - S10
+     - R24k rebuilt from commit 05fb6ef
+     - core 413.64 x 168.75
+     - release run of release 1.3, SIGNOFF PASS
+     - func and bist +16.4 at SS, +155.3 at TT
+     - 0
+     - +4.4 (SS +30.6)
+     - \-
+     - deck: pass
+     - 16,670
+     - `S10 <s10.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75

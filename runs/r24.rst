@@ -1,6 +1,6 @@
-===============================================
+=================================================
 R24: the repairs after release 1.2 laid out (1.3)
-===============================================
+=================================================
 
 R24 lays out the RTL of release 1.3, which mends a CQ context write's
 indices, STATUS.idle under a running moderation timer, the STATUS crossing
