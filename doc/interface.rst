@@ -543,7 +543,7 @@ Function state
      - quantum = 2^weight_log2 units of 64 bytes (software)
    * - 27:4
      - deficit
-     - signed, in 64-byte units (hardware)
+     - signed, in 64-byte units, saturating at -2^23 (hardware)
    * - 43:28
      - last round
      - arbiter round of the last replenish (hardware)
@@ -642,8 +642,11 @@ counts afresh. A write that leaves the pending count above 0 takes the
 written timer field as the deadline.
 
 A read error on an SQ and a write error on a CQ each send one interrupt on
-that CQ's vector at once, if its interrupt enable is set, without changing
-the moderation counts.
+that CQ's vector, if its interrupt enable is set, without changing the
+moderation counts. For a read error, these actions take place when the
+failed entry reaches the head of its lane, after the lane's earlier entries
+have been delivered, and entries of the queue fetched until then are
+delivered.
 
 Work-queue entry
 ----------------
@@ -901,6 +904,9 @@ it again. The ``STATUS`` bits pass through two hclk flops, so they follow the
 core by two or three hclk cycles. BIST done and fail pass through three, so
 that they change together, and follow by three or four.
 
+BIST and the sweep after it keep ``CONTROL``, ``ERROR`` and the counters, and
+restart ``ROUND`` at 0.
+
 Context access
 --------------
 
@@ -1079,7 +1085,10 @@ requests after it apply to the new value.
    * - CQ context
      - Every field takes the written value, with head and tail masked to
        the ring size. Software writes a CQ only while
-       its SQ is disabled and no completion of the pair is outstanding.
+       its SQ is disabled and no completion of the pair is outstanding. A
+       completion taken on ``cpl_`` is outstanding until it is written or
+       counted in ``CQDROP_COUNT``, which software can learn only from
+       ``STATUS.idle`` under quiesce.
    * - Function state A
      - The write takes one slot of the function-state side stream, ahead of
        waiting returns. The quota applies from the next grant and the
@@ -1106,7 +1115,8 @@ Reset during an AHB access
      - Outcome
    * - Core reset during an access to a core register or a context command,
        or a sweep or BIST starting during a context command
-     - The access ends with ERROR. A write may or may not have taken effect.
+     - The access ends with ERROR, or with OKAY when BIST starts while the
+       answer crosses back, and a write may or may not have taken effect.
        Core registers return to their reset values after a core reset, and
        the sweep clears the enable bits of every context and the outstanding
        counts and deficits, so software rewrites what it needs.

@@ -271,7 +271,9 @@ The core reset alone is permitted in two cases only.
    exchange ID has returned, means that the FC engine holds no exchange of
    this block, so no completion from before the reset can arrive after it.
    If the engine keeps an exchange open, idle does not set and only the
-   second case is available.
+   second case is available. A context write made while ``STATUS.idle``
+   reads 1 is in its bank when its transfer ends with OKAY, so the reset may
+   follow it at once.
 
 2. **Together with the neighbours.** ``rst_n`` is asserted while the
    neighbours' interfaces to this block are held in reset: the PCIe DMA
@@ -327,7 +329,9 @@ from 0 to 2,047. Each unit uses those cycles to put its state in order:
 - every tracker record is marked invalid
 - staging is emptied and every moderation pending count and timer is cleared
 - the enable bit of every SQ and CQ context is cleared by read-modify-write,
-  and the other context fields are kept
+  and the other context fields are kept, except that after a core reset
+  without quiesce an SQ row holds the value that the SQ cache last wrote
+  back, so software then writes every SQ word again
 
 The 2,048 cycles are set by the exchange-ID banks, which have 2,048 rows each
 and are swept in parallel at one row a cycle. The other memories are smaller
@@ -1059,8 +1063,10 @@ Error handling
      - The entry is discarded and takes no exchange ID. The outstanding count
        and the credit return, the deficit is charged 1 unit, the SQ is
        disabled and its error bit set, and the read-error status and the
-       error interrupt of the paired CQ are raised. Entries of the queue read
-       before the disable are still delivered.
+       error interrupt of the paired CQ are raised. These actions take place
+       when the failed entry reaches the head of its lane, after the lane's
+       earlier entries have been delivered, and entries of the queue fetched
+       until then are delivered.
    * - B response with an error
      - The CQ's error bit is set, which stops the CQ. Moderation is skipped
        for that entry, and the write-error status and the error interrupt are
