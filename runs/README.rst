@@ -708,6 +708,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 16,670
      - `S10 <s10.rst>`__
+   * - S11
+     - R24k rebuilt from commit a2c40b2
+     - core 413.64 x 168.75
+     - release run of release 1.4, SIGNOFF PASS
+     - func and bist +16.4 at SS, +155.3 at TT
+     - 0
+     - +4.4 (SS +30.6)
+     - \-
+     - deck: pass
+     - 16,670
+     - `S11 <s11.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
