@@ -46,7 +46,10 @@ entry once the entry has arrived.
 
 The sustained rate at four lanes is one entry every three cycles (333 entries
 per 1,000 cycles, 350 million entries a second). The arbiter's own limit is
-one grant every two cycles.
+one grant every two cycles. A round end costs the arbiter three frames (one
+void grant and two frames without a grant), so a function that is backlogged
+alone reaches the rate only while its quantum holds at least six of its
+entries' charges.
 
 Sizing parameter
 ----------------
@@ -766,25 +769,30 @@ the side stream some time after the grant.
 The deficit is replenished lazily from the arbiter round. The pick keeps
 granting the function it granted last while that function stays eligible, and
 a round ends only when no function is eligible while some wait for rounds, so
-in every round each backlogged function spends its quantum. The grant's check
-adds one quantum for every round since the last round stored in B and requires
-a positive result, and otherwise the grant is void. A charge applies the same
-replenishment, caps the result at one quantum, subtracts the charge and stores
-the current round as the last round. The cap takes credit only from a function
-that could not spend it in some round, because it was idle or held back by its
-quota or its completion credit. A charge that leaves the deficit at or below
-zero sets the function's rounds-to-wait count in flops to the rounds needed to
-bring it above zero, (quantum - deficit) / quantum rounded down, saturating
-at 15. The function is not eligible while its count is nonzero, and every round
-end decrements the nonzero counts. A debt too deep for 15 rounds makes the
-next grant void, which sets the count again to the rounds still missing. A
-charge arrives only after the read latency, so a turn can overshoot its
-quantum by the entries already in flight, which the quota bounds. Over any run
-of R rounds in which a function stays backlogged and neither its quota nor its
-completion credit holds it back, the units charged to it therefore differ from
-R times its quantum by no more than one quantum plus the charges of the
-entries it can have in flight (at most its quota of them), and over many
-rounds the shares of backlogged functions approach the ratio of their quanta.
+in every round each backlogged function spends its quantum. A function whose
+rounds-to-wait count is still on its way from a charge or a void to its flops
+counts as waiting if that count is nonzero. If it is zero, the function will
+be eligible once the count lands, and the round does not end until then.
+
+The grant's check adds one quantum for every round since the last round stored
+in B and requires a positive result, and otherwise the grant is void. A charge
+applies the same replenishment, caps the result at one quantum, subtracts the
+charge and stores the current round as the last round. The cap takes credit
+only from a function that could not spend it in some round, because it was
+idle or held back by its quota or its completion credit. A charge that leaves
+the deficit at or below zero sets the function's rounds-to-wait count in flops
+to the rounds needed to bring it above zero, (quantum - deficit) / quantum
+rounded down, saturating at 15. The function is not eligible while its count
+is nonzero, and every round end decrements the nonzero counts. A debt too deep
+for 15 rounds makes the next grant void, which sets the count again to the
+rounds still missing. A charge arrives only after the read latency, so a turn
+can overshoot its quantum by the entries already in flight, which the quota
+bounds. Over any run of R rounds in which a function stays backlogged and
+neither its quota nor its completion credit holds it back, the units charged
+to it therefore differ from R times its quantum by no more than one quantum
+plus the charges of the entries it can have in flight (at most its quota of
+them), and over many rounds the shares of backlogged functions approach the
+ratio of their quanta.
 
 The round and the last round are 16 bits, and the rounds since the last round
 are counted modulo 2^16. Every 64th round end therefore makes a refresh due,

@@ -139,21 +139,34 @@ module arbiter #(
   reg [127:0] sg_one;
   reg [127:0] sw_one;
 
+  // a wait on its way counts as the count it will write: a nonzero one as waiting, a zero one as
+  // settling, since that function is eligible again as soon as it lands
+  wire [25:0] sg_rounds_left;
+  wire sg_nonzero;
+  wire dw_nonzero;
+  wire sw_nonzero;
+
+  assign sg_nonzero = ~sg_rounds_left[25] & (sg_rounds_left != 26'd0);
+  assign dw_nonzero = dw_wait != 4'd0;
+  assign sw_nonzero = sw_rounds != 4'd0;
+
   // function pick
   reg [127:0] eligible;
   reg [127:0] waiting;
   reg [127:0] upper;
-  reg [127:0] blocked;
+  reg [127:0] free;
   reg [127:0] passing;
+  reg [127:0] passing_nonzero;
   reg [127:0] settling;
 
   always @* begin
     for (i = 0; i < 128; i = i + 1) begin
-      passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & (sw_rounds != 4'd0) & sw_one[i]);
-      blocked[i] = at_quota[i] | (qu_valid & qu_value & qu_one[i]) | passing[i];
-      settling[i] = function_ready[i] & ~at_quota[i] & passing[i] & (wait_rounds[i*4 +: 4] == 4'd0);
-      eligible[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] == 4'd0);
-      waiting[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] != 4'd0);
+      passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & sw_nonzero & sw_one[i]);
+      passing_nonzero[i] = (dw_valid & dw_nonzero & dw_one[i]) | (sg_valid & sg_blocking & sg_nonzero & sg_one[i]) | (sw_valid & sw_nonzero & sw_one[i]);
+      free[i] = function_ready[i] & ~at_quota[i] & ~(qu_valid & qu_value & qu_one[i]);
+      settling[i] = free[i] & passing[i] & ~passing_nonzero[i];
+      eligible[i] = free[i] & ~passing[i] & (wait_rounds[i*4 +: 4] == 4'd0);
+      waiting[i] = free[i] & (passing_nonzero[i] | (~passing[i] & (wait_rounds[i*4 +: 4] != 4'd0)));
       upper[i] = eligible[i] & (i >= {25'd0, pointer});
     end
   end
@@ -170,7 +183,7 @@ module arbiter #(
   assign do_grant = grant_cycle & enabled & eligible_any & ({29'd0, tokens} != GRANTS);
 
   // the round ends only when no function is eligible while some wait for rounds, so each backlogged
-  // function spends its quantum in every round. It does not end while a wait is still on its way to
+  // function spends its quantum in every round. It does not end while a zero wait is on its way to
   // its flop, nor in the cycle after an advance, whose decrement is not yet seen, because each such
   // cycle would give the others a round.
   always @(posedge clk) begin
@@ -969,7 +982,6 @@ module arbiter #(
   // rounds to wait after a charge
   wire [38:0] sg_extended;
   wire [15:0] sg_rounds_since;
-  wire [25:0] sg_rounds_left;
 
   assign sg_extended = {{15{~sb_w_word[27]}}, ~sb_w_word[27:4]};
 
