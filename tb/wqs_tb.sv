@@ -3497,6 +3497,113 @@ module wqs_tb #(
     check_error_registers();
   endtask
 
+  // entries whose read data has returned and that the FC engine has not yet taken
+  function automatic int entries_waiting();
+    int count;
+    count = 0;
+    foreach (model.delivery_order[i])
+      if (model.delivery_order[i].complete && !model.delivery_order[i].discarded) count++;
+    return count;
+  endfunction
+
+  // lone backlogged function, four queue pairs, entries of 4,096 bytes
+  task automatic run_drr_rate();
+    string text;
+    int f;
+    int weight_log2;
+    int rate_floor;
+    int charge;
+    int window_cycles;
+    longint start;
+    longint deliveries_start;
+    longint completions_start;
+    longint delivered;
+    longint completed;
+    longint idle_cycles;
+    longint entries_rate;
+    longint completions_rate;
+    watchdog_cycles = 150000;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    engine_latency_min = 5;
+    engine_latency_max = 40;
+    f = 24;
+    charge = charge_of(32'd4096);
+    window_cycles = 20 * ROUND_READ_CYCLES;
+
+    weight_log2 = 11;
+    if ($value$plusargs("rate_weight=%d", weight_log2) && (weight_log2 < 0 || weight_log2 > 15)) begin
+      fail("bench", $sformatf("+rate_weight=%0d does not fit the 4-bit weight field", weight_log2));
+      return;
+    end
+
+    // a floor that the make target could not read from the four-lane log arrives as text and fails
+    rate_floor = 333;
+    if ($value$plusargs("rate_floor=%s", text)) begin
+      bit digits;
+      digits = text.len() > 0;
+      for (int i = 0; i < text.len(); i++)
+        if (text[i] < "0" || text[i] > "9") digits = 0;
+      if (!digits) begin
+        fail("bench", $sformatf("+rate_floor=%s is no rate, the four-lane figure is missing", text));
+        return;
+      end
+      rate_floor = text.atoi();
+    end
+
+    power_on();
+    check_identity();
+    start_traffic();
+    setup_function(f, 512, weight_log2);
+    for (int k = 0; k < 4; k++) begin
+      int q;
+      q = queue_of(f, k);
+      setup_queue(q, 10, 12, 4095, 1, 16, 0);
+      activate(q, 1 << 30, 32, 1023, 4096, 4096);
+      consume_batch[q] = 32;
+      consume_idle[q] = 10;
+    end
+    note($sformatf("function %0d: quantum %0d units, charge %0d units an entry, quota 512, floor %0d entries per 1,000 cycles",
+                   f, 1 << weight_log2, charge, rate_floor));
+    repeat (5000) @(negedge clk);
+
+    start_rounds(16'd0);
+    rounds_counted = 0;
+    deliveries_start = model.deliveries;
+    completions_start = model.completions;
+    idle_cycles = 0;
+    start = cycle;
+    for (int k = 1; k <= window_cycles / ROUND_READ_CYCLES; k++) begin
+      while (cycle < start + longint'(k) * ROUND_READ_CYCLES) begin
+        @(negedge clk);
+        if (entries_waiting() == 0) idle_cycles++;
+      end
+      if (k == window_cycles / ROUND_READ_CYCLES) begin
+        delivered = model.deliveries - deliveries_start;
+        completed = model.completions - completions_start;
+      end
+      count_rounds();
+    end
+
+    entries_rate = delivered * 1000 / window_cycles;
+    completions_rate = completed * 1000 / window_cycles;
+    note($sformatf("%0d lanes, weight %0d: %0d entries and %0d completions in %0d cycles, %0d rounds, %0d cycles with no entry waiting for delivery",
+                   LANES, weight_log2, delivered, completed, window_cycles, rounds_counted, idle_cycles));
+    figure("drr_rate_entries_per_kcycle", entries_rate);
+    figure("drr_rate_completions_per_kcycle", completions_rate);
+    figure("drr_rate_rounds", rounds_counted);
+    figure("drr_rate_no_entry_waiting_permille", idle_cycles * 1000 / window_cycles);
+    if (entries_rate < rate_floor)
+      fail("wqe", $sformatf("%0d entries per 1,000 cycles at %0d lanes, below %0d", entries_rate, LANES, rate_floor));
+    if (completions_rate < rate_floor)
+      fail("cpl", $sformatf("%0d completions per 1,000 cycles at %0d lanes, below %0d", completions_rate, LANES,
+                            rate_floor));
+
+    stop_producing();
+    drain(40000, "lone function rate");
+    check_error_registers();
+  endtask
+
   // block state over AHB, printed after a failed run
   bit [15:0] dump_registers[] = '{REG_STATUS, REG_CONTROL, REG_ERROR, REG_STALE_COUNT, REG_BAD_XID_COUNT,
                                   REG_CQ_DROP_COUNT, REG_ROUND};
@@ -3626,6 +3733,7 @@ module wqs_tb #(
       "drr_short": fork run_drr_shares(64); join
       "drr_long": fork run_drr_shares(4096); join
       "drr_debt": fork run_drr_debt(); join
+      "drr_rate": fork run_drr_rate(); join
       default: fail("bench", $sformatf("no run named %s", test_name));
     endcase
     $display("run %s ended at cycle %0d: %0d deliveries, %0d completions, %0d posts, %0d interrupts", test_name,
