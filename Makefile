@@ -237,19 +237,24 @@ bench-lanes:
 # runs of the testbench that design.json cannot list, because the sign-off bench takes twelve at most,
 # each as LANES:TEST in the four-state simulator
 BENCH_EXTRA ?= 4:cq_indices 2:cq_indices 6:cq_indices 4:idle_timer 2:idle_timer 6:idle_timer
-BENCH_DRR ?= 4:drr_short 2:drr_short 6:drr_short 2:drr_long 4:drr_long 4:drr_debt
+# The six-lane drr_rate run is held to the rate of the four-lane run earlier in the same list, and fails
+# when that run left no figure.
+BENCH_DRR ?= 4:drr_short 2:drr_short 6:drr_short 2:drr_long 4:drr_long 4:drr_debt 4:drr_rate 6:drr_rate
+RATE_FIGURE := drr_rate_entries_per_kcycle
 
 define lane_runs
 	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
-	top=$$($(DESIGN_FIELD) bench top); failed=0; \
+	top=$$($(DESIGN_FIELD) bench top); failed=0; rate=none; \
 	for run in $(1); do \
 	  lanes=$${run%%:*}; test=$${run#*:}; \
 	  dir=$(BUILD_DIR)/bench_lanes$$lanes; mkdir -p $$dir; \
 	  { $(DESIGN_FIELD) bench files; ls $$($(DESIGN_FIELD) design files) $(MACRO_MODELS) tests/lanes/*.sv; } \
 	    | sed 's|^|$(CURDIR)/|' > $$dir/files.f; \
+	  extra=; [ "$$run" != 6:drr_rate ] || extra=+rate_floor=$$rate; \
 	  SECONDS=0; \
-	  $(call simulate,$$dir/files.f,$${top}_lanes$$lanes,$(BENCH_LANES_SEED)) +test=$$test +period_ns=$$period \
+	  $(call simulate,$$dir/files.f,$${top}_lanes$$lanes,$(BENCH_LANES_SEED)) +test=$$test +period_ns=$$period $$extra \
 	    > $$dir/test=$$test.log 2>&1 || true; \
+	  [ "$$run" != 4:drr_rate ] || rate=$$(sed -n 's/^FIGURE $(RATE_FIGURE) //p' $$dir/test=$$test.log | grep . || echo none); \
 	  last=$$(grep -v '^- ' $$dir/test=$$test.log | tail -1); \
 	  echo "LANES=$$lanes +test=$$test: $$last ($$SECONDS s)"; \
 	  { grep '^FIGURE' $$dir/test=$$test.log || true; } | sed 's/^/  /'; \
