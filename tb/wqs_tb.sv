@@ -3336,17 +3336,23 @@ module wqs_tb #(
     round_read_last = data[15:0];
   endtask
 
+  // The model counts a grant at its AR handshake, up to six grants after the arbiter does, so a function or
+  // queue within six of its limit is taken as held back.
+  localparam int GRANTS_BEFORE_AR = 6;
+
   // Three backlogged functions of quanta 16, 32 and 64 units, two queue pairs each. The Specification
   // (Deficit and quota) gives the ratio of the quanta only over many rounds, and its error bound does not
   // grow with them, so over the window each share is held to 10% of its quantum's share. An arbiter that
   // grants one entry a round whatever the weight misses that by far more. Each function's units are also
-  // held to the bound itself, R x quantum within one quantum plus a quota of charges, with a second quota
-  // of charges because units are counted at delivery, which trails the charge by the entries in flight.
+  // held to the bound itself, which holds only while neither the quota nor the completion credit holds
+  // the function back, so every cycle of the window is checked for both.
   task automatic run_drr_shares(input int length);
     int functions[3];
     int weights[3];
     longint units[3];
     longint at_quota[3];
+    longint no_credit[3];
+    int in_flight[3];
     longint total_units;
     longint start;
     longint quantum;
@@ -3356,6 +3362,7 @@ module wqs_tb #(
     real measured_share;
     int quantum_sum;
     int quota;
+    int credit;
     int charge;
     watchdog_cycles = 150000;
     read_latency_min = 30;
@@ -3364,7 +3371,18 @@ module wqs_tb #(
     engine_latency_max = 40;
     functions = '{24, 25, 26};
     weights = '{4, 5, 6};
-    quota = 200;
+    // 8,191 is the largest quota the field holds, above the 4,096 exchange IDs with the tracker's reads and
+    // above the 8,190 credits of a function's two CQs, so no function can reach it
+    quota = 8191;
+    if ($value$plusargs("drr_quota=%d", quota) && (quota < 1 || quota > 8191)) begin
+      fail("bench", $sformatf("+drr_quota=%0d does not fit the 13-bit quota field", quota));
+      return;
+    end
+    credit = 4095;
+    if ($value$plusargs("drr_credit=%d", credit) && (credit < 1 || credit > 4095)) begin
+      fail("bench", $sformatf("+drr_credit=%0d is more than a CQ of 4,096 slots takes", credit));
+      return;
+    end
     charge = charge_of(32'(length));
     power_on();
     check_identity();
@@ -3376,7 +3394,7 @@ module wqs_tb #(
       for (int k = 0; k < 2; k++) begin
         int q;
         q = queue_of(functions[i], k);
-        setup_queue(q, 10, 12, 4095, 1, 16, 0);
+        setup_queue(q, 10, 12, credit, 1, 16, 0);
         activate(q, 1 << 30, 32, 256, length, length);
         consume_batch[q] = 32;
         consume_idle[q] = 64;
@@ -3389,13 +3407,28 @@ module wqs_tb #(
     foreach (functions[i]) begin
       units[i] = model.fs[functions[i]].units_delivered;
       at_quota[i] = 0;
+      no_credit[i] = 0;
+      in_flight[i] = 0;
     end
     start = cycle;
     for (int k = 1; k <= 40; k++) begin
       while (cycle < start + longint'(k) * ROUND_READ_CYCLES) begin
         @(negedge clk);
-        foreach (functions[i])
-          if (model.fs[functions[i]].outstanding >= quota) at_quota[i]++;
+        foreach (functions[i]) begin
+          int fetched;
+          bit starved;
+          fetched = 0;
+          starved = 0;
+          for (int pair = 0; pair < 2; pair++) begin
+            submission_queue queue;
+            queue = model.sq[queue_of(functions[i], pair)];
+            fetched += queue.undelivered();
+            if (queue.unfetched() != 0 && queue.credit <= GRANTS_BEFORE_AR) starved = 1;
+          end
+          if (model.fs[functions[i]].outstanding + GRANTS_BEFORE_AR >= quota) at_quota[i]++;
+          if (starved) no_credit[i]++;
+          if (fetched > in_flight[i]) in_flight[i] = fetched;
+        end
       end
       count_rounds();
     end
@@ -3410,13 +3443,25 @@ module wqs_tb #(
     foreach (functions[i]) begin
       quantum = longint'(1) << weights[i];
       expected_units = rounds_counted * quantum;
-      bound = quantum + 2 * longint'(quota) * longint'(charge);
+      // in flight: the most entries seen between AR and delivery plus the grants ahead of the AR, counted
+      // twice, once for the charges that trail the grants and once for the deliveries that trail the charges
+      bound = quantum + 2 * longint'(in_flight[i] + GRANTS_BEFORE_AR) * longint'(charge);
       expected_share = real'(quantum) / real'(quantum_sum);
       measured_share = total_units == 0 ? 0.0 : real'(units[i]) / real'(total_units);
-      note($sformatf("function %0d quantum %0d: %0d units, %0d rounds x quantum %0d, share %0.3f of %0.3f, %0.3f x the first function's, at quota in %0d cycles",
+      note($sformatf("function %0d quantum %0d: %0d units, %0d rounds x quantum %0d, share %0.3f of %0.3f, %0.3f x the first function's",
                      functions[i], quantum, units[i], rounds_counted, expected_units, measured_share, expected_share,
-                     units[0] == 0 ? 0.0 : real'(units[i]) / real'(units[0]), at_quota[i]));
+                     units[0] == 0 ? 0.0 : real'(units[i]) / real'(units[0])));
+      note($sformatf("function %0d quantum %0d: quota %0d, at quota in %0d cycles, a queue without credit in %0d cycles, at most %0d entries in flight",
+                     functions[i], quantum, quota, at_quota[i], no_credit[i], in_flight[i]));
       figure($sformatf("drr_units_quantum%0d", quantum), units[i]);
+      figure($sformatf("drr_held_cycles_quantum%0d", quantum), at_quota[i] + no_credit[i]);
+      figure($sformatf("drr_in_flight_quantum%0d", quantum), in_flight[i]);
+      if (at_quota[i] != 0)
+        fail("wqe", $sformatf("function %0d of quantum %0d was within %0d of its quota of %0d in %0d cycles of the window",
+                              functions[i], quantum, GRANTS_BEFORE_AR, quota, at_quota[i]));
+      if (no_credit[i] != 0)
+        fail("wqe", $sformatf("function %0d of quantum %0d had a queue with entries and at most %0d credits in %0d cycles of the window",
+                              functions[i], quantum, GRANTS_BEFORE_AR, no_credit[i]));
       if (measured_share < 0.9 * expected_share || measured_share > 1.1 * expected_share)
         fail("wqe", $sformatf("function %0d of quantum %0d took %0.3f of the units, its quantum's share is %0.3f",
                               functions[i], quantum, measured_share, expected_share));
