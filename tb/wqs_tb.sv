@@ -3605,8 +3605,11 @@ module wqs_tb #(
       q = queue_of(f, k);
       setup_queue(q, 10, 12, 4095, 1, 16, 0);
       activate(q, 1 << 30, 32, 1023, 4096, 4096);
+
+      // ring each cq head once a batch of 32 is consumed. a head doorbell every 10 cycles on four queues
+      // fills the two-beat doorbell link and starves the tail doorbells.
       consume_batch[q] = 32;
-      consume_idle[q] = 10;
+      consume_idle[q] = 200;
     end
     note($sformatf("function %0d: quantum %0d units, charge %0d units an entry, quota 512, floor %0d entries per 1,000 cycles",
                    f, 1 << weight_log2, charge, rate_floor));
