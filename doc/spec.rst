@@ -46,10 +46,11 @@ entry once the entry has arrived.
 
 The sustained rate at four lanes is one entry every three cycles (333 entries
 per 1,000 cycles, 350 million entries a second). The arbiter's own limit is
-one grant every two cycles. A round end costs the arbiter three frames (one
-void grant and two frames without a grant), so a function that is backlogged
-alone reaches the rate only while its quantum holds at least six of its
-entries' charges.
+one grant every two cycles. A round end costs the arbiter up to three frames
+(one void grant and two frames without a grant), so the rate is met while the
+quanta of the backlogged functions together hold at least six of their
+entries' charges, and a function backlogged alone with a smaller quantum falls
+short of it.
 
 Sizing parameter
 ----------------
