@@ -139,37 +139,33 @@ module arbiter #(
   reg [127:0] sg_one;
   reg [127:0] sw_one;
 
-  // a wait on its way counts as the count it will write: a nonzero one as waiting, a zero one as
-  // settling, since that function is eligible again as soon as it lands
-  wire [25:0] sg_rounds_left;
-  wire sg_nonzero;
-  wire dw_nonzero;
-  wire sw_nonzero;
-
-  assign sg_nonzero = ~sg_rounds_left[25] & (sg_rounds_left != 26'd0);
-  assign dw_nonzero = dw_wait != 4'd0;
-  assign sw_nonzero = sw_rounds != 4'd0;
-
   // function pick
   reg [127:0] eligible;
   reg [127:0] waiting;
   reg [127:0] upper;
-  reg [127:0] free;
+  reg [127:0] blocked;
   reg [127:0] passing;
-  reg [127:0] passing_nonzero;
-  reg [127:0] settling;
 
   always @* begin
     for (i = 0; i < 128; i = i + 1) begin
-      passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & sw_nonzero & sw_one[i]);
-      passing_nonzero[i] = (dw_valid & dw_nonzero & dw_one[i]) | (sg_valid & sg_blocking & sg_nonzero & sg_one[i]) | (sw_valid & sw_nonzero & sw_one[i]);
-      free[i] = function_ready[i] & ~at_quota[i] & ~(qu_valid & qu_value & qu_one[i]);
-      settling[i] = free[i] & passing[i] & ~passing_nonzero[i];
-      eligible[i] = free[i] & ~passing[i] & (wait_rounds[i*4 +: 4] == 4'd0);
-      waiting[i] = free[i] & (passing_nonzero[i] | (~passing[i] & (wait_rounds[i*4 +: 4] != 4'd0)));
+      passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & (sw_rounds != 4'd0) & sw_one[i]);
+      blocked[i] = at_quota[i] | (qu_valid & qu_value & qu_one[i]) | passing[i];
+      eligible[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] == 4'd0);
+      waiting[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] != 4'd0);
       upper[i] = eligible[i] & (i >= {25'd0, pointer});
     end
   end
+
+  // a count on its way to the flops stands for the count it will write: a nonzero one as a
+  // function waiting, a zero one as a function about to be eligible, which holds the round end
+  wire [25:0] sg_rounds_left;
+  wire sg_nonzero;
+  wire passing_nonzero;
+  wire passing_zero;
+
+  assign sg_nonzero = ~sg_rounds_left[25] & (sg_rounds_left != 26'd0);
+  assign passing_nonzero = (dw_valid & (dw_wait != 4'd0)) | (sg_valid & sg_blocking & sg_nonzero) | (sw_valid & (sw_rounds != 4'd0));
+  assign passing_zero = (dw_valid & (dw_wait == 4'd0)) | (sg_valid & sg_blocking & ~sg_nonzero);
 
   // one search over the functions at and above the last winner followed by all functions, so a
   // function keeps winning while it stays eligible
@@ -195,7 +191,7 @@ module arbiter #(
       if (do_grant) begin
         pointer <= winner;
       end
-      advance <= enabled & ~eligible_any & (|waiting) & ~(|settling) & ~advance;
+      advance <= enabled & ~eligible_any & ((|waiting) | passing_nonzero) & ~passing_zero & ~advance;
       if (advance) begin
         round <= round + 16'd1;
       end
