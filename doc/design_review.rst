@@ -21,8 +21,10 @@ allocations in flight, was reviewed in the same way before its RTL
 (X1 to X4). That design was not kept, because of X2, and release 1.1 takes
 only its two windows (runs F23). After release 1.2 cases worked through the
 documents found four faults in the RTL and constraints (D1 to D4) and two in
-the deficit round robin, which R7 now gives. Each has a testbench run or a
-check that fails on the RTL before its fix.
+the deficit round robin, which R7 now gives. After release 1.4 a check of
+the deficit round robin at the ports found that a lone backlogged function
+missed the rate (D5). Each has a testbench run or a check that fails on the
+RTL before its fix.
 Every fix below is part of the Farsund-WQS Specification, and
 each finding is covered by a testbench run, a protocol model or a flow run.
 Testbench results are for the current RTL at ``LANES`` = 4 with seed 1, and
@@ -119,12 +121,12 @@ runs are named as in *Runs*.
        rounds.
      - ordering (bandwidth shares) and the protocol models pass. The deficit
        runs (``make bench-drr``) check shares and the bound over ROUND with
-       three functions of quanta 16, 32 and 64 units: drr_short at two and
-       six lanes and drr_long at four pass, and drr_debt repays debts of
+       three functions of quanta 16, 32 and 64 units and a quota none of
+       them can reach, and fail if a quota or a completion credit holds a
+       function back in their window: drr_short at two, four and six lanes
+       and drr_long at two and four pass, and drr_debt repays debts of
        16,384 and 81,920 rounds in exactly those rounds (before the fix
-       81,919 units were not repaid after 82,985 rounds). drr_short at four
-       lanes and drr_long at two lanes fail while the quota of 200 holds the
-       function of quantum 64 back, and are listed open.
+       81,919 units were not repaid after 82,985 rounds).
    * - R8
      - high
      - One read per entry and a 64-row tracker allow 64 reads in flight, so
@@ -445,3 +447,19 @@ runs are named as in *Runs*.
        through logic alone and allows only the synchronizer and the collars'
        read strobes. It fails on the RTL before the fix (341 registers) and
        is one of the project's own checks.
+   * - D5
+     - high
+     - A charge that left a function in debt took its rounds-to-wait count
+       through two pipeline stages, in which the pick counted the function
+       neither eligible nor waiting, and no round ended while such a count
+       was on its way. A lane charges each entry when it reaches the head of
+       the lane, long after the grant, so a lone backlogged function of
+       quantum 2,048 units with 4 KB entries was charged every few cycles,
+       rounds ended only between charges, and it took 262 entries per 1,000
+       cycles at four and at six lanes.
+     - A nonzero count on its way counts as a function waiting, and only a
+       zero count on its way holds the round end.
+     - drr_rate (``make bench-drr``) holds that function to 333 entries and
+       completions per 1,000 cycles at four lanes and to the four-lane
+       figure at six. It gives 457 at both, and fails on the RTL before the
+       fix at 262.
