@@ -139,33 +139,37 @@ module arbiter #(
   reg [127:0] sg_one;
   reg [127:0] sw_one;
 
+  // a count on its way to the flops stands for the count it will write: a nonzero one makes its
+  // function waiting, and a zero one, whose function is about to be eligible, holds the round end
+  wire [25:0] sg_rounds_left;
+  wire sg_nonzero;
+  wire dw_zero;
+  wire sg_zero;
+
+  assign sg_nonzero = ~sg_rounds_left[25] & (sg_rounds_left != 26'd0);
+  assign dw_zero = dw_valid & (dw_wait == 4'd0);
+  assign sg_zero = sg_valid & sg_blocking & ~sg_nonzero;
+
   // function pick
   reg [127:0] eligible;
   reg [127:0] waiting;
   reg [127:0] upper;
-  reg [127:0] blocked;
+  reg [127:0] free;
   reg [127:0] passing;
+  reg [127:0] settled;
+  reg [127:0] settling;
 
   always @* begin
     for (i = 0; i < 128; i = i + 1) begin
       passing[i] = (dw_valid & dw_one[i]) | (sg_valid & sg_blocking & sg_one[i]) | (sw_valid & (sw_rounds != 4'd0) & sw_one[i]);
-      blocked[i] = at_quota[i] | (qu_valid & qu_value & qu_one[i]) | passing[i];
-      eligible[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] == 4'd0);
-      waiting[i] = function_ready[i] & ~blocked[i] & (wait_rounds[i*4 +: 4] != 4'd0);
+      free[i] = function_ready[i] & ~at_quota[i] & ~(qu_valid & qu_value & qu_one[i]);
+      settled[i] = ~passing[i] & (wait_rounds[i*4 +: 4] == 4'd0);
+      eligible[i] = free[i] & settled[i];
+      waiting[i] = free[i] & ~settled[i];
+      settling[i] = free[i] & ((dw_zero & dw_one[i]) | (sg_zero & sg_one[i]));
       upper[i] = eligible[i] & (i >= {25'd0, pointer});
     end
   end
-
-  // a count on its way to the flops stands for the count it will write: a nonzero one as a
-  // function waiting, a zero one as a function about to be eligible, which holds the round end
-  wire [25:0] sg_rounds_left;
-  wire sg_nonzero;
-  wire passing_nonzero;
-  wire passing_zero;
-
-  assign sg_nonzero = ~sg_rounds_left[25] & (sg_rounds_left != 26'd0);
-  assign passing_nonzero = (dw_valid & (dw_wait != 4'd0)) | (sg_valid & sg_blocking & sg_nonzero) | (sw_valid & (sw_rounds != 4'd0));
-  assign passing_zero = (dw_valid & (dw_wait == 4'd0)) | (sg_valid & sg_blocking & ~sg_nonzero);
 
   // one search over the functions at and above the last winner followed by all functions, so a
   // function keeps winning while it stays eligible
@@ -191,7 +195,7 @@ module arbiter #(
       if (do_grant) begin
         pointer <= winner;
       end
-      advance <= enabled & ~eligible_any & ((|waiting) | passing_nonzero) & ~passing_zero & ~advance;
+      advance <= enabled & ~eligible_any & (|waiting) & ~(|settling) & ~advance;
       if (advance) begin
         round <= round + 16'd1;
       end
