@@ -457,8 +457,9 @@ runs are named as in *Runs*.
        quantum 2,048 units with 4 KB entries was charged every few cycles,
        rounds ended only between charges, and it took 262 entries per 1,000
        cycles at four and at six lanes.
-     - A nonzero count on its way counts as a function waiting, and only a
-       zero count on its way holds the round end.
+     - A function with a queue ready and under its quota waits while a
+       nonzero count is on its way, and only a zero count of such a
+       function holds the round end.
      - drr_rate (``make bench-drr``) holds that function to 333 entries and
        completions per 1,000 cycles at four lanes and to the four-lane
        figure at six. It gives 457 at both, and fails on the RTL before the

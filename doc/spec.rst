@@ -770,10 +770,11 @@ the side stream some time after the grant.
 The deficit is replenished lazily from the arbiter round. The pick keeps
 granting the function it granted last while that function stays eligible, and
 a round ends only when no function is eligible while some wait for rounds, so
-in every round each backlogged function spends its quantum. A rounds-to-wait
-count that is still on its way from a charge or a void to the flops counts as
-a function waiting if it is nonzero. If it is zero, its function is about to
-be eligible, and the round does not end until the count lands.
+in every round each backlogged function spends its quantum. A function with a
+queue ready and under its quota also waits while a nonzero rounds-to-wait
+count is on its way from a charge or a void to its flops. If the count on its
+way is zero, the function is about to be eligible, and the round does not end
+until the count lands.
 
 The grant's check adds one quantum for every round since the last round stored
 in B and requires a positive result, and otherwise the grant is void. A charge
