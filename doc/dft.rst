@@ -6,7 +6,8 @@ Farsund-WQS has full scan through 16 chains and memory BIST on all of its
 SRAM macros through four controllers, one for each floorplan region. This
 document is written for the chip's DFT owner. The chain order itself is a
 generated view (``views/wqs_scan_chains.txt``, built by ``make views`` from
-the final layout), and the figures below come from run R23 of release 1.2.
+the final layout). The chain and collar figures below come from run R25 of
+release 1.5, and the setup slack into the macros from runs R22 and R23.
 
 Test ports
 ==========
@@ -73,7 +74,7 @@ holds hclk flops takes them first and passes to its clk flops through a
 lockup latch (``DLL``) clocked by hclk, which is open in the low phase of
 hclk. No chain ends on the first flop of a synchronizer.
 
-.. list-table:: Chains in run R24k
+.. list-table:: Chains in run R25
    :header-rows: 1
    :widths: 30 70
 
@@ -86,10 +87,10 @@ hclk. No chain ends on the first flop of a synchronizer.
    * - Length
      - 1,346 or 1,347 cells
    * - Chains with hclk cells
-     - 8 to 15, each starting with 4 to 75 hclk cells and one lockup latch
-       before its clk cells
+     - 3, 4, 6, 13, 14 and 15, each starting with 2 to 120 hclk cells and
+       one lockup latch before its clk cells
    * - Lockup latches
-     - 8 (``scan_lockup_N`` on chain N)
+     - 6 (``scan_lockup_N`` on chain N)
 
 The scan flop has only an inverted output, so each chain inverts the shifted
 data once per cell and once per inverting buffer. The listing gives each
@@ -208,7 +209,7 @@ placement script finds the collar cells by query on the netlist. Buffers that
 the repairs add later join no fence, and the check counts them where they
 lie.
 
-.. list-table:: Farthest collar cell of each group on the final layout of run R23
+.. list-table:: Farthest collar cell of each group on the final layout of run R25
    :header-rows: 1
    :widths: 22 22 36 20
 
@@ -217,19 +218,19 @@ lie.
      - Macro
      - Distance
    * - 0, fetch control
-     - ``_125332_``, mux
+     - ``_126028_``, mux
      - SQ context bank 2
-     - 122.0 um
+     - 122.5 um
    * - 1, lanes 0 and 1
-     - ``_111426_``, compare
+     - ``_127776_``, mux
      - lane 1, entry buffer high
-     - 119.3 um
+     - 117.7 um
    * - 2, lanes 2 and 3
-     - ``_121175_``, compare
-     - lane 2, entry buffer low
-     - 133.3 um
+     - ``_096895_``, compare
+     - lane 3, entry buffer high
+     - 121.6 um
    * - 3, completion
-     - ``_091079_``, compare
+     - ``_143911_``, mux
      - CQ context bank 3
      - 137.4 um
 

@@ -719,6 +719,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 16,670
      - `S11 <s11.rst>`__
+   * - R25
+     - commit 7c9671d, 88,813 cells
+     - core 413.64 x 168.75
+     - final, after one ECO round
+     - func +3.2, bist +3.2
+     - 0
+     - +12.1 (shift at SS +30.8)
+     - 2,210 gcell edges over the adjusted capacity, each with free tracks
+     - 0
+     - 16,501
+     - `R25 <r25.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
