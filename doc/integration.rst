@@ -7,8 +7,8 @@ the controller holds four instances of this block. Each instance sits between
 the PCIe DMA block to its north and the FC protocol engine to its south, with
 the fabric's AHB-Lite bus and the chip's test and BIST control on its west
 edge. The views named here are built by ``make views`` from the final layout
-of run R23, which the release run S8 of release 1.2 rebuilt with the same
-final DEF. The figures below are from R23 unless a run is named.
+of run R25, which the release run S12 of release 1.5 rebuilt with the same
+final DEF. The figures below are from R25 unless a run is named.
 
 Outline and pins
 ================
@@ -94,20 +94,19 @@ Clocks
    * - ``clk``
      - north edge, middle, M7
      - 1.05 GHz
-     - 323.5 to 418.4 ps (94.9 ps spread)
-     - 191.6 to 249.9 ps (58.3 ps spread)
+     - 260.7 to 394.9 ps (134.2 ps spread)
+     - 156.5 to 241.4 ps (84.9 ps spread)
    * - ``hclk``
      - west edge, M4
      - 400 MHz
-     - 348.6 to 417.2 ps (68.6 ps spread)
-     - 195.8 to 234.0 ps (38.2 ps spread)
+     - 308.0 to 369.0 ps (61.0 ps spread)
+     - 170.9 to 206.3 ps (35.4 ps spread)
 
-The insertion delays are those of plain OpenSTA on the R23 views (netlist,
+The insertion delays are those of plain OpenSTA on the R25 views (netlist,
 extraction and the stand-alone func constraints), over the clock pins of
-every register, latch and macro (``make views-insertion``). They are about
-45 ps longer at SS than on R21 of release 1.0, because the BIST collars now
-stand in narrow strips between the macros and the clk tree has one more
-level there. The two clocks are asynchronous in the functional and BIST modes. In
+every register, latch and macro (``make views-insertion``). The earliest clk
+pins are those of the lane 2 entry buffer macro and the latest a row
+register of CQ context bank 2 at SS. The two clocks are asynchronous in the functional and BIST modes. In
 scan shift both run at 100 MHz in phase from one tester source. The
 insertion delay is the block's own clock tree, from the port to the register
 clock pins, and the timing models include it. The tree holds the slew at
@@ -164,7 +163,7 @@ stand-alone values leave out. At the other
 corner the values are off by the change of insertion between the corners.
 ``make views-readback`` reads each file in plain OpenSTA at SS and FF and
 compares every port's slack with the block's own timing on the final layout.
-On R23 (func and bist alike, stand-alone slack less the block's):
+On R25 (func and bist alike, stand-alone slack less the block's):
 
 .. list-table::
    :header-rows: 1
@@ -176,31 +175,31 @@ On R23 (func and bist alike, stand-alone slack less the block's):
      - Outputs
    * - SS
      - setup
-     - -0.2 to +6.3 ps
-     - -49.4 to +0.2 ps
+     - -0.3 to +6.8 ps
+     - -41.0 to +0.2 ps
    * - FF
      - hold
-     - -0.2 to +9.0 ps
-     - -25.9 to -6.1 ps
+     - -0.2 to +10.0 ps
+     - -21.1 to -6.4 ps
    * - FF
      - setup
-     - -184.3 to -161.6 ps
-     - 0 to +137.7 ps
+     - -162.3 to -139.4 ps
+     - -0.1 to +121.7 ps
    * - SS
      - hold
-     - -158.7 to -120.7 ps
-     - +134.6 to +150.7 ps
+     - -140.4 to -101.0 ps
+     - +102.1 to +131.5 ps
 
 Read in the same timer with the reference pins instead, the stand-alone
-values differ by at most 0.11 ps in the optimistic direction at SS setup and
+values differ by at most 0.12 ps in the optimistic direction at SS setup and
 FF hold. The rest at those corners lies between the router's timer and
 OpenSTA on the same extraction. The outputs are pessimistic by the clock
-reconvergence credit, up to 55 ps on the AHB-Lite read data. At FF the
-outputs' setup and at SS their hold read up to 151 ps optimistic, so the
+reconvergence credit, up to 51 ps in OpenSTA. At FF the
+outputs' setup and at SS their hold read up to 132 ps optimistic, so the
 chip must take setup at FF and hold at SS from the timing models, not from
 these files. In shift mode OpenSTA leaves the registers behind the open clock
-gates untimed, so the readback covers 243 of the 1,301 ports there, where
-an input reads up to 14.3 ps more slack stand-alone at SS setup, between the
+gates untimed, so the readback covers 242 of the 1,301 ports there, where
+a port reads up to 11.5 ps more slack stand-alone at SS setup, between the
 timers. Two inputs without a load (``ahb_htrans[0]`` and
 ``cpl_data[127]``) get a port slack in OpenSTA, though no path starts there.
 
@@ -270,18 +269,18 @@ every arc is an estimate at every corner. ``make views-compare`` times each
 of the five models, in a wrapper at its corner, against the block's own timing
 on the final layout, and fails when an arc asks less than the layout by more
 than the larger of 5 ps and 1% of the layout's figure. Two corrections are made
-after the models are written. The eight scan inputs whose chains begin on
-hclk cells (``scan_in[8]`` to ``scan_in[15]``) fall under the clock-crossing
+after the models are written. The scan inputs whose chains begin on hclk
+cells (on R25 ``scan_in[3]``, ``[4]``, ``[6]`` and ``[13]`` to ``[15]``) fall under the clock-crossing
 bound in func mode, which ignores clock latency, while the model writer
-folds hclk's insertion into their setup arcs (321 to 323 ps at SS, 179 to
-182 ps at FF). Their setup arcs are raised by that insertion. The hold arcs of every
+folds hclk's insertion into their setup arcs (309 to 313 ps at SS, 172 to
+176 ps at FF on R25). Their setup arcs are raised by that insertion. The hold arcs of every
 data input are raised by the delay of its wire from the port to its furthest
 load, because a top lumps that wire into the pin's capacitance and its driver
 then arrives later than on the extracted net (5.5 ps on ``wm_bid[2]`` at SS).
-On R24k no arc of any of the five models is then optimistic beyond the
+On R25 no arc of any of the five models is then optimistic beyond the
 limit (on R22 before the corrections, 307 ps on the scan inputs and 5.5 ps
-on ``wm_bid[2]``). The largest optimism left is 4.3 ps on the setup of
-``scan_in[15]`` at SS, and the output delays agree within 0.9 ps. On R22 the
+on ``wm_bid[2]``). The largest optimism left is 4.4 ps on the setup of
+``scan_in[14]`` at SS, and the output delays agree within 0.6 ps. On R22 the
 same residue (4.3 ps on ``scan_in[9]``) was traced to the input slew of the
 port's first buffer, which the arc follows less steeply than the layout.
 
