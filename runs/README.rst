@@ -730,6 +730,17 @@ stage's own figures in func mode after its setup repair.
      - 0
      - 16,501
      - `R25 <r25.rst>`__
+   * - S12
+     - R25 rebuilt from commit 888c4f7
+     - core 413.64 x 168.75
+     - release run of the mended round end, SIGNOFF FAIL (mutants 25 of 30)
+     - func and bist +6.9 at SS, +153.0 at TT
+     - 0
+     - +10.5 (SS +30.9)
+     - \-
+     - deck: pass
+     - 16,501
+     - `S12 <s12.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
