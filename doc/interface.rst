@@ -1129,12 +1129,21 @@ Reset during an AHB access
      - No transfer is taken while ``hrst`` is asserted. A transfer that was
        open when the reset came, or whose address phase is sampled while
        ``hrst`` is still asserted, ends with the two-cycle ERROR response, and
-       otherwise ``ahb_hreadyout`` stays 1. A context command already taken by
-       the core completes there and its read data is dropped, and one not yet
-       taken never happens. ``CTX_SELECT`` and ``CTX_DATA`` are cleared, so
-       software reads the word back to learn the outcome.
+       otherwise ``ahb_hreadyout`` stays 1. A core register access or context
+       command already taken by the core completes there and its read data is
+       dropped, and one not yet taken never happens (see below).
+       ``CTX_SELECT`` and ``CTX_DATA`` are cleared, so software reads the word
+       back to learn the outcome.
    * - Fabric reset alone
      - Traffic in the core continues unaffected.
+
+The core takes a core register access or context command once the request,
+after its two-flop synchronizer, has been high for five clk cycles. The
+request is raised at the third rising hclk edge after the address phase, or
+later while the core is still withdrawing its answer to the previous access,
+and a fabric reset drops it at the third rising hclk edge after ``hresetn``
+falls. An access is therefore never taken when ``hresetn`` is low at the
+second rising hclk edge after its address phase.
 
 Quiesce
 -------
