@@ -1804,6 +1804,179 @@ module wqs_tb #(
     response = result;
   endtask
 
+  // widest gap between clk phases, taken round the period, and its middle
+  function automatic real widest_phase_gap(input real phases[$], output real middle);
+    real widest;
+    real gap;
+    middle = clk_period_ns / 2.0;
+    if (phases.size() == 0) return clk_period_ns;
+    phases.sort();
+    widest = phases[0] + clk_period_ns - phases[phases.size() - 1];
+    middle = phases[phases.size() - 1] + widest / 2.0;
+    if (middle >= clk_period_ns) middle -= clk_period_ns;
+    for (int i = 1; i < phases.size(); i++) begin
+      gap = phases[i] - phases[i - 1];
+      if (gap > widest) begin
+        widest = gap;
+        middle = phases[i - 1] + gap / 2.0;
+      end
+    end
+    return widest;
+  endfunction
+
+  // a write to function 8's state A or to CONTROL with hresetn low from hclk edge late_edge after its address
+  // phase, which the core must not take. phase is the delay from the third edge, which raises the request, to the
+  // next clk edge, and a target of 0 or more delays the start to bring it near target.
+  task automatic cut_write(input bit control, input int late_edge, input real target, output real phase);
+    fork
+      begin
+        bit [15:0] address;
+        bit [31:0] data;
+        bit [127:0] word;
+        int quota;
+        int value;
+        int response;
+        bit seen;
+        string what;
+        quota = model.fs[8].quota;
+        value = quota == 0 ? 1 : quota - 1;
+        address = control ? REG_CONTROL : REG_CTX_COMMAND;
+        what = control ? "CONTROL write" : "context write";
+        seen = 0;
+        phase = -1.0;
+        fork
+          begin
+            bit [31:0] unused;
+            ahb_claim();
+            ctx_data_known = 0;
+            if (!control) begin
+              ahb_access(1, REG_CTX_SELECT, {13'd0, 3'(TARGET_FUNCTION_A), 6'd0, 10'd8}, unused, response);
+              if (response != u_ahb.OKAY) fail("ahb", "CTX_SELECT write not accepted");
+              ahb_access(1, REG_CTX_DATA, 32'(value), unused, response);
+              if (response != u_ahb.OKAY) fail("ahb", "CTX_DATA write not accepted");
+              ahb_access(1, REG_CTX_DATA + 16'd4, 32'd0, unused, response);
+              if (response != u_ahb.OKAY) fail("ahb", "CTX_DATA write not accepted");
+            end
+
+            // start at the one of the next sixteen falling edges that brings the phase nearest to target
+            if (target >= 0.0) begin
+              realtime rise;
+              realtime raised;
+              real distance;
+              real nearest;
+              int delay;
+              @(posedge clk);
+              rise = $realtime;
+              @(negedge hclk);
+              nearest = clk_period_ns;
+              delay = 0;
+              for (int n = 0; n < 16; n++) begin
+                raised = $realtime + (n + 4.5) * HCLK_PERIOD_NS;
+                while (rise < raised) rise += clk_period_ns;
+                distance = rise - raised - target;
+                if (distance < 0.0) distance = -distance;
+                if (distance > clk_period_ns / 2.0) distance = clk_period_ns - distance;
+                if (distance < nearest) begin
+                  nearest = distance;
+                  delay = n;
+                end
+              end
+              repeat (delay) @(negedge hclk);
+            end
+            ahb_access(1, address, control ? 32'd0 : 32'd2, unused, response);
+            ahb_busy = 0;
+          end
+          begin
+            for (int n = 0; n < 1000 && !seen; n++) begin
+              @(posedge hclk);
+              seen = ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === address &&
+                     ahb_hready === 1'b1;
+            end
+            if (!seen) fail("bench", $sformatf("no address phase of the %s seen", what));
+            else
+              fork
+                // hresetn falls a quarter period after a falling edge, because the master drops the write data
+                // of a transfer that it sees reset in its address phase
+                begin
+                  repeat (late_edge - 1) @(posedge hclk);
+                  @(negedge hclk);
+                  #(HCLK_PERIOD_NS / 4.0);
+                  hresetn = 0;
+                  ctx_data_known = 0;
+                  repeat (HRESET_CYCLES) @(negedge hclk);
+                  #(HCLK_PERIOD_NS / 4.0);
+                  hresetn = 1;
+                  first_cycle_id_read($sformatf("%s cut at hclk edge %0d", what, late_edge));
+                end
+
+                // phase of clk at the request edge
+                begin
+                  realtime raised;
+                  repeat (3) @(posedge hclk);
+                  raised = $realtime;
+                  @(posedge clk);
+                  phase = $realtime - raised;
+                  if (phase > clk_period_ns - 0.0005) phase -= clk_period_ns;
+                end
+
+                // two-cycle ERROR response, then HREADYOUT high
+                begin
+                  int stage;
+                  stage = 0;
+                  for (int n = 0; n < 12; n++) begin
+                    @(negedge hclk);
+                    case (stage)
+                      0:
+                        if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) stage = 1;
+                        else if (!(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0)) begin
+                          fail("ahb", $sformatf("%s cut at hclk edge %0d ended with HREADYOUT %b and HRESP %b, expected the two-cycle ERROR",
+                                                what, late_edge, ahb_hreadyout, ahb_hresp));
+                          stage = 3;
+                        end
+                      1:
+                        if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) stage = 2;
+                        else begin
+                          fail("ahb", $sformatf("%s cut at hclk edge %0d: second cycle of ERROR gave HREADYOUT %b and HRESP %b",
+                                                what, late_edge, ahb_hreadyout, ahb_hresp));
+                          stage = 3;
+                        end
+                      2:
+                        if (ahb_hreadyout !== 1'b1) begin
+                          fail("ahb", $sformatf("%s cut at hclk edge %0d: HREADYOUT %b after the ERROR response",
+                                                what, late_edge, ahb_hreadyout));
+                          stage = 3;
+                        end
+                      default: ;
+                    endcase
+                  end
+                  if (stage < 2)
+                    fail("ahb", $sformatf("%s cut at hclk edge %0d: no ERROR response within 12 hclk cycles", what,
+                                          late_edge));
+                end
+              join
+          end
+        join
+
+        // the word keeps its value
+        if (control) begin
+          reg_read(REG_CONTROL, data);
+          if (data != 32'd1) begin
+            fail("ahb", $sformatf("%s cut by a fabric reset low at hclk edge %0d after its address phase took effect: CONTROL reads %h, expected 1 (clk edge %0.3f ns after the request edge)",
+                                  what, late_edge, data, phase));
+            reg_write(REG_CONTROL, 32'd1);
+          end
+        end else begin
+          ctx_read(TARGET_FUNCTION_A, 8, word);
+          if (word[12:0] != 13'(quota)) begin
+            fail("ahb", $sformatf("%s cut by a fabric reset low at hclk edge %0d after its address phase took effect: function 8 quota reads %0d, expected %0d (clk edge %0.3f ns after the request edge)",
+                                  what, late_edge, word[12:0], quota, phase));
+            ctx_write(TARGET_FUNCTION_A, 8, 128'(quota));
+          end
+        end
+      end
+    join
+  endtask
+
   task automatic expect_command_error(input string when);
     bit [31:0] data;
     int response;
@@ -1930,6 +2103,31 @@ module wqs_tb #(
         fail("ahb", $sformatf("function 8 quota reads %0d after a fabric reset, expected %0d", word[12:0],
                               model.fs[8].quota));
       ctx_write(TARGET_FUNCTION_A, 8, 128'(model.fs[8].quota));
+    end
+
+    // writes cut by a fabric reset before the core can take them, each late one aimed at the middle of the widest
+    // gap in clk phase left by those before
+    begin
+      real phase;
+      real phases[$];
+      real middle;
+      real widest;
+      for (int trial = 0; trial < 24; trial++) begin
+        if (trial % 3 == 2) begin
+          cut_write(trial % 4 == 3, 1, -1.0, phase);
+        end else begin
+          widest = widest_phase_gap(phases, middle);
+          cut_write(trial % 4 == 3, 2, middle, phase);
+          phases.push_back(phase);
+        end
+      end
+      phases.sort();
+      widest = widest_phase_gap(phases, middle);
+      note($sformatf("24 cut writes, %0d of them with hresetn falling after the first edge: clk edge %0.3f to %0.3f ns after the request edge, widest gap %0.3f ns of the %0.3f ns period",
+                     phases.size(), phases[0], phases[phases.size() - 1], widest, clk_period_ns));
+      if (widest > clk_period_ns / 6.0)
+        fail("bench", $sformatf("cut writes leave a gap of %0.3f ns in the %0.3f ns clk period, more than a sixth",
+                                widest, clk_period_ns));
     end
 
     // core reset alone after quiesce, in each cycle of an access that crosses into the core
