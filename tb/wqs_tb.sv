@@ -2206,6 +2206,94 @@ module wqs_tb #(
     stop_producing();
     drain(20000, "resets");
     check_error_registers();
+
+    // doorbells taken before a core reset after quiesce, with both contexts rewritten in between
+    begin
+      int target;
+      int neighbours[$];
+      int old_tail;
+      int old_head;
+      int old_credit;
+      int rung_tail;
+      int rung_head;
+      int written_tail;
+      bit [127:0] word;
+      bit [127:0] expected;
+      host_enabled = 0;
+      target = active[0];
+      foreach (active[i])
+        if (active[i] != target && ((active[i] / 8) ^ active[i]) % 4 == ((target / 8) ^ target) % 4)
+          neighbours.push_back(active[i]);
+      if (neighbours.size() == 0)
+        fail("bench", $sformatf("no other active queue in the context bank of queue %0d", target));
+      note($sformatf("doorbells of queue %0d before a core reset after quiesce", target));
+
+      // disabled, so the tail doorbell fetches nothing
+      set_context_bit(TARGET_SQ, target, 101, 0);
+      model.sq[target].enable = 0;
+      set_context_bit(TARGET_CQ, target, 101, 0);
+      model.cq[target].enable = 0;
+      old_tail = model.sq[target].tail;
+      old_head = model.cq[target].head;
+      old_credit = model.sq[target].credit;
+      rung_tail = (old_tail + 5) & model.sq[target].mask();
+      written_tail = (old_tail + 11) & model.sq[target].mask();
+      rung_head = (old_head + 3) & model.cq[target].mask();
+
+      // the tail doorbell is repeated between head doorbells of other queues in its bank, whose credit returns
+      // write back dirty rows of the SQ cache and hold the bank for a cycle, so some of the tail doorbells pass
+      // through the doorbell FIFO instead of going straight to the context
+      foreach (neighbours[i]) begin
+        u_doorbell.push(offset_of(neighbours[i], 1), 32'(model.cq[neighbours[i]].head));
+        repeat (6) u_doorbell.push(offset_of(target, 0), 32'(rung_tail));
+      end
+      u_doorbell.push(offset_of(target, 1), 32'(rung_head));
+      while (doorbell_backlog() != 0) @(negedge clk);
+      repeat (40) @(negedge clk);
+      ctx_read(TARGET_SQ, target, word);
+      if (word != model.sq[target].context_word())
+        fail("ahb", $sformatf("submission context %0d reads %h after its doorbells, expected %h", target, word,
+                              model.sq[target].context_word()));
+      ctx_read(TARGET_CQ, target, word);
+      if (word != model.cq[target].context_word())
+        fail("ahb", $sformatf("completion context %0d reads %h after its doorbells, expected %h", target, word,
+                              model.cq[target].context_word()));
+
+      set_control(1, 1);
+      wait_status(2, 1, 20000, "idle after quiesce");
+      model.sq[target].tail = written_tail;
+      model.sq[target].fetch_head = written_tail;
+      model.sq[target].credit = old_credit;
+      ctx_write(TARGET_SQ, target, model.sq[target].context_word());
+      model.cq[target].head = old_head;
+      ctx_write(TARGET_CQ, target, model.cq[target].context_word());
+      core_reset_pulse(RESET_CYCLES, 0);
+      wait_sweep();
+
+      // every field but enable as software wrote it
+      ctx_read(TARGET_SQ, target, word);
+      expected = model.sq[target].context_word();
+      if (word[95:80] != expected[95:80])
+        fail("db", $sformatf("SQ %0d tail reads %0d after a core reset that followed quiesce, software wrote %0d after the tail doorbell of %0d",
+                             target, word[95:80], written_tail, rung_tail));
+      if ({word[127:96], word[79:0]} != {expected[127:96], expected[79:0]})
+        fail("ahb", $sformatf("submission context %0d reads %h after a core reset that followed quiesce, expected %h",
+                              target, word, expected));
+      ctx_read(TARGET_CQ, target, word);
+      expected = model.cq[target].context_word();
+      if (word[95:80] != expected[95:80])
+        fail("db", $sformatf("CQ %0d head reads %0d after a core reset that followed quiesce, software wrote %0d after the head doorbell of %0d",
+                             target, word[95:80], old_head, rung_head));
+      if ({word[127:96], word[79:0]} != {expected[127:96], expected[79:0]})
+        fail("ahb", $sformatf("completion context %0d reads %h after a core reset that followed quiesce, expected %h",
+                              target, word, expected));
+
+      // the host's own ring indices again
+      model.sq[target].tail = old_tail;
+      model.sq[target].fetch_head = old_tail;
+      ctx_write(TARGET_SQ, target, model.sq[target].context_word());
+      check_error_registers();
+    end
   endtask
 
   // error responses, stale beats, bad exchange IDs, a stalled guest and a full tracker
