@@ -112,3 +112,10 @@ GDS's metal and vias to the cells' pins and found no short and none of
 40 s that it asks for, which it notes without failing. The machine was
 shared with the CI run then, and the function checks alone on commit
 378b4d0 gave 53 s and on 97dcea3 57 s, with other runs beside them.
+
+The release bars (``signoff run signoff/wqs.toml --release -j 14 --out
+build/signoff_release``, run S14R) ran on S14's build at the same commit
+from 19:59:34 to 21:04:09 UTC (3,875 s)::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wqs: 29 passed; not applicable: lock, frozen, antenna, levels, faults
