@@ -548,9 +548,12 @@ package wqs_model_pkg;
       if (!record.complete)
         return $sformatf("entry of queue %0d slot %0d delivered before its read data returned", q,
                          record.slot);
-      if (data != record.data)
-        return $sformatf("queue %0d slot %0d delivered %h..., expected %h...", q, record.slot,
+      if (data[255:0] != record.data[255:0])
+        return $sformatf("queue %0d slot %0d delivered %h... in its first beat, expected %h...", q, record.slot,
                          data[95:0], record.data[95:0]);
+      if (data[511:256] != record.data[511:256])
+        return $sformatf("queue %0d slot %0d delivered %h... in its second beat, expected %h...", q, record.slot,
+                         data[351:256], record.data[351:256]);
       if (exchanges.exists(xid))
         return $sformatf("exchange ID %0d handed out again while queue %0d slot %0d holds it", xid,
                          exchanges[xid].q, exchanges[xid].slot);

@@ -2294,6 +2294,62 @@ module wqs_tb #(
       ctx_write(TARGET_SQ, target, model.sq[target].context_word());
       check_error_registers();
     end
+
+    // a core reset together with the neighbours in the cycle after an R handshake of a last beat, which brings that
+    // beat to its lane in the cycle in which the lane's clear rises; then entries two at a time, each burst set
+    // aside after its first beat, until every slot of every lane has held an entry since the reset, so that a beat
+    // left over from before the reset shows as a wrong entry
+    begin
+      int q;
+      longint start;
+      longint base;
+      int total;
+      total = LANES * 65;
+      for (int aim = 0; aim < 3; aim++) begin
+        r_interleave = 0;
+        r_gap = 0;
+        read_latency_min = 20;
+        read_latency_max = 120;
+        reconfigure_after_reset(8, 4, 2, 1 << 30);
+        repeat (400) @(negedge clk);
+        // the values seen at this falling edge are those that the next rising edge takes
+        start = cycle;
+        while (!(rm_rvalid && rm_rready && rm_rlast && rm_rresp == 2'b00)) begin
+          @(negedge clk);
+          if (cycle - start > 5000) begin
+            fail("bench", $sformatf("aimed core reset %0d: no last R beat taken in 5000 cycles of traffic", aim));
+            break;
+          end
+        end
+        host_enabled = 0;
+        core_reset_pulse(RESET_CYCLES, 1);
+        forget_host();
+        wait_sweep();
+
+        r_interleave = 100;
+        r_gap = 75;
+        read_latency_min = 4;
+        read_latency_max = 12;
+        // every queue that the traffic before the reset used is set up again, and one of them produces
+        deactivate_all();
+        traffic_set(8, 4, 2, 4, 4, 8, total, 64, 4096);
+        q = queue_of(8, 0);
+        foreach (active[i])
+          if (active[i] != q) to_produce[active[i]] = 0;
+        batch_size[q] = 1;
+        backlog_target[q] = 2;
+        base = deliveries_by_queue[q];
+        start_traffic();
+        wait_until_delivered(q, base + total, total * 200, $sformatf("entries after aimed core reset %0d", aim));
+        note($sformatf("aimed core reset %0d: %0d entries of queue %0d delivered in %0d lanes after it", aim,
+                       deliveries_by_queue[q] - base, q, LANES));
+        stop_producing();
+        drain(20000, $sformatf("aimed core reset %0d", aim));
+        check_error_registers();
+      end
+      r_interleave = 0;
+      r_gap = 0;
+    end
   endtask
 
   // error responses, stale beats, bad exchange IDs, a stalled guest and a full tracker
