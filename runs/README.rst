@@ -752,6 +752,17 @@ stage's own figures in func mode after its setup repair.
      - deck: pass
      - 16,501
      - `S14 <s14.rst>`__
+   * - S15
+     - R25 rebuilt from commit 8e6363a
+     - core 413.64 x 168.75
+     - release run of release 1.6, SIGNOFF PASS
+     - func and bist +6.9 at SS, +138.2 at TT
+     - 0
+     - +10.5 (SS +30.9)
+     - \-
+     - deck: pass
+     - 16,501
+     - `S15 <s15.rst>`__
    * - V3
      - R22
      - core 413.64 x 168.75
